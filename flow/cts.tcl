@@ -133,6 +133,9 @@ foreach name $cluster {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
+# Tie the delay buffer to the supplies while it can still be edited
+global_connect
+
 # Keep the resizer off the cluster's output path
 set kept [concat $output_buffers $inverters [list [$delay_buffer getName]]]
 set_dont_touch [get_cells $kept]
@@ -305,7 +308,6 @@ proc build_branch {name tap from cell pin} {
   }
   $input connect $net
   dict set branch_cells $name $cells
-  return $total
 }
 
 # Give a group of clock pins its own buffer beside them
@@ -313,7 +315,9 @@ proc end_buffer {name pins} {
   global block
   set master [[ord::get_db] findMaster $::env(BRANCH_BUFFER)]
   set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  # Name the net apart from its buffer, since a SPEF or Verilog reader
+  # confuses a net with a cell of the same name
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   set x 0

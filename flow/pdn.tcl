@@ -24,8 +24,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # Space the stacked cuts out: the stock arrays put V6 cuts 34 nm apart and V8
-# cuts too close for the layout deck, which wants 45 nm on V6
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# cuts too close for the layout deck, which wants 45 nm on V6. Cap the stack
+# at seven rows, because a full-width stack under the 1.6 um M8 strap leaves
+# M6 pads 1.5 um tall (the deck allows 0.64) and V7 arrays one row longer than
+# the M7 pads that enclose them.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7 -max_columns 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Memories: the M5 straps cross their M4 supply bars

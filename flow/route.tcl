@@ -29,6 +29,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # Repair setup and hold on the global routes, then route the changed nets again
   estimate_parasitics -global_routing
   global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
   detailed_placement
@@ -102,6 +103,37 @@ read_spef -corner slow $::env(OUT)/objects/5_route.spef
 read_spef -corner fast $::env(OUT)/objects/5_route.spef
 report_stage $reports/5_route
 puts [exec cat $reports/5_route.timing.txt]
+
+# Report each lane's skew to fwd_clk at the pins. With both corners loaded
+# the forwarded clock's latency mixes them, so time the divider's output as
+# data instead: fwd_clk after the falling core_clk edge, each lane after the
+# rising edge that launches it.
+set block [ord::get_db_block]
+set period [get_property [get_clocks core_clk] period]
+set figures [open $reports/5_route.lanes.txt w]
+puts $figures [format "%-14s %-6s %12s %12s %9s" port corner arrival_ps fwd_clk_ps skew_ps]
+foreach corner {slow fast} {
+  foreach port {fwd_clk lane_data[0] lane_data[1] lane_frame} {
+    foreach term [[[$block findBTerm $port] getNet] getITerms] {
+      if {[$term isOutputSignal]} {
+        set output "[[$term getInst] getName]/[[$term getMTerm] getName]"
+      }
+    }
+    set path_end [lindex [find_timing_paths -through [get_pins $output] -unconstrained \
+      -path_delay max -corner $corner] 0]
+    set arrival [sta::time_sta_ui [$path_end data_arrival_time]]
+    if {$port eq "fwd_clk"} {
+      set forwarded [expr {$arrival - $period / 2}]
+      puts $figures [format "%-14s %-6s %12.1f" $port $corner $forwarded]
+    } else {
+      set arrival [expr {fmod($arrival, $period)}]
+      puts $figures [format "%-14s %-6s %12.1f %12.1f %9.1f" $port $corner $arrival $forwarded \
+        [expr {$arrival - $forwarded}]]
+    }
+  }
+}
+close $figures
+puts [exec cat $reports/5_route.lanes.txt]
 
 # Save a picture of the routed block
 save_image -width 2400 \

@@ -11,6 +11,8 @@ import threading
 import time
 from pathlib import Path
 
+from scan_flush import CLOCK_TO_Q_NS, NetlistError, cell_models, missing_models, read_cells, simulation_text
+
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tests/four_state/fujara_sfn_reset_tb.sv"
 BENCH_TOP = "fujara_sfn_reset_tb"
@@ -62,8 +64,9 @@ parser.add_argument("--reset-ns", action="append", default=[], metavar="DOMAIN=N
                     help="assertion length of one reset: core, mi or p (0 leaves it inactive)")
 parser.add_argument("--check-from-ns", type=int, help="time of the first output check")
 parser.add_argument("--run-ns", type=int, default=2000, help="simulated time")
-parser.add_argument("--name", help="run directory under build/four_state")
+parser.add_argument("--name", help="run directory in the work folder")
 parser.add_argument("--timeout", type=int, default=1800, help="limit for each tool in seconds")
+parser.add_argument("--work", default="build/four_state", help="folder for the run directories and model copies")
 args = parser.parse_args()
 
 # Check the tools and inputs
@@ -87,12 +90,18 @@ for setting in args.reset_ns:
 if args.check_from_ns is not None:
     plusargs.append(f"+check_from_ns={args.check_from_ns}")
 
+# Leave scan_out unjudged in a netlist, where it carries the last flop of each chain and
+# that flop need not have a reset
+if args.netlist:
+    plusargs.append("+scan_chains")
+
 name = args.name or ("netlist" if args.netlist else "rtl")
-out = ROOT / "build/four_state" / name
+work = ROOT / args.work
+out = work / name
 out.mkdir(parents=True, exist_ok=True)
-models = ROOT / "build/four_state/models"
+models = work / "models"
 models.mkdir(parents=True, exist_ok=True)
-print(f"four_state: run {name} in {out.relative_to(ROOT)}", flush=True)
+print(f"four_state: run {name} in {shown([out])}", flush=True)
 
 # Copy the macro model without its specify block, which Icarus cannot parse
 macro_copy = models / MACRO_MODEL.name
@@ -102,36 +111,32 @@ macro_copy.write_text(re.sub(r"\n\s*specify\b.*?\bendspecify", "\n", macro_text,
 timings = {}
 if args.netlist:
     netlist = require_file(args.netlist).resolve()
-
-    # Use every cell model. dff.v is left out because it redefines the flops of the SEQ file.
-    base_models = sorted(STDCELL_DIR.glob("asap7sc7p5t_*.v"))
-    if len(base_models) != 5:
-        fail(f"expected 5 cell model files in {STDCELL_DIR}, found {len(base_models)}")
-    cell_models = base_models + [require_file(STDCELL_DIR / "empty.v")]
-
-    # Derive models for the other threshold voltages by renaming, since the platform ships
-    # RVT models only and the cells of one function behave alike in every flavour
     netlist_text = netlist.read_text()
-    flavours = sorted(set(re.findall(r"_ASAP7_75t_([A-Z]+)\b", netlist_text)) - {"R"})
-    for flavour in flavours:
-        for model in base_models:
-            copy = models / f"{model.stem}_{flavour}.v"
-            copy.write_text(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", model.read_text()))
-            cell_models.append(copy)
-    print(f"four_state: netlist {netlist}, threshold flavours R {' '.join(flavours)}", flush=True)
+    print(f"four_state: netlist {netlist}", flush=True)
+
+    # Rename cells that share a name with a net, and give every register a clock-to-output
+    # delay so that the zero-delay clock tree cannot reorder captures
+    try:
+        cells = read_cells(netlist_text)
+        simulated_text, clashes = simulation_text(netlist_text, cells)
+        cell_files = cell_models(netlist_text, out / "models")
+    except NetlistError as error:
+        fail(f"{netlist}: {error}")
+    if clashes:
+        print(f"four_state: {len(clashes)} cells share their name with a net ({', '.join(clashes[:3])}"
+              f"{', ...' if len(clashes) > 3 else ''}), renamed with _cell in the simulated copy", flush=True)
+    simulated = out / "netlist.v"
+    simulated.write_text(simulated_text)
+    print(f"four_state: {len(cells)} cells, threshold flavours "
+          f"{' '.join(sorted(set(re.findall(r'_ASAP7_75t_([A-Z]+)', netlist_text))))}, "
+          f"clock to output {CLOCK_TO_Q_NS} ns", flush=True)
 
     # Refuse a netlist with a cell that no model defines
-    defined = set()
-    for model in cell_models:
-        defined.update(re.findall(r"^\s*module\s+(\w+)", model.read_text(), flags=re.M))
-    defined.add(MACRO_MODEL.stem)
-    masters = set(re.findall(r"^\s+(\w+)\s+(?:\\\S+|\w+)\s*\(", netlist_text, flags=re.M))
-    masters -= set(re.findall(r"^\s*module\s+(\w+)", netlist_text, flags=re.M))
-    missing = sorted(masters - defined - {"module", "assign", "wire", "input", "output"})
+    missing = missing_models(cells, cell_files + [macro_copy])
     if missing:
         fail(f"no model for {', '.join(missing[:10])}")
-    design_files = [netlist]
-    library_files = cell_models + [macro_copy]
+    design_files = [simulated]
+    library_files = cell_files + [macro_copy]
 else:
     # Replace RTL files by name where asked
     sources = [ROOT / path for path in design["files"]]
@@ -219,7 +224,7 @@ print("four_state: times " + ", ".join(f"{step} {seconds:.1f} s" for step, secon
 if process.returncode != 0:
     fail(f"vvp exited with {process.returncode}")
 if any(line.startswith("four_state: FAIL") for line in lines):
-    fail(f"unknown or missing values, see {(out / 'sim.log').relative_to(ROOT)}")
+    fail(f"unknown or missing values, see {shown([out / 'sim.log'])}")
 if "four_state: PASS" not in lines:
     fail("the bench did not finish")
 if macro_warnings:

@@ -56,3 +56,9 @@ reason = "bundle data held stable while its request toggle crosses, captured on 
 scheme = "reset"
 from = ["core_rst_n", "mi_rst_n", "presetn"]
 reason = "asynchronous resets, released through a reset synchronizer in every domain they reach"
+
+# Memories: 3 mW at an access every cycle, scaled by the mean access rate of
+# the workload run (0.0074, scripts/macro_activity.py); an estimate, since the
+# macro's Liberty carries no power
+[power]
+macro_mw.fakeram7_2048x39 = 0.022
