@@ -117,7 +117,8 @@ it leaves out, is listed under Verification in the specification.
        need a core 329 um high, and 1.6:1 at 342 um gives 47.9%.
      - Blocking
      - 52% is kept, and the aspect of about 1.5:1 is listed as a deviation with its
-       derivation.
+       derivation. At RTL freeze the synthesized area gave a core of 532.2 x 342.4 um
+       (1.555:1) at 52%.
      - ``scripts/check_floorplan.py``
    * - R12
      - Lane 1's words start 20 cycles after lane 0's. Channel 2's match for a word at

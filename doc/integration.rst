@@ -2,7 +2,7 @@
 Fujara-SFN integration notes
 ==============================
 
-At the chip's top level Fujara-SFN is a hard block of 505 x 342.2 um, placed with the
+At the chip's top level Fujara-SFN is a hard block of 536.544 x 346.680 um, placed with the
 IFFT to its west, the next block of the frame builder's bus to its east and the
 transmit I/O to its south. Four of them serve the exciter's 16 channels. The block
 routes its signals on M2 to M7 and carries power on M8 and M9, and the top routes no

@@ -722,33 +722,32 @@ Floorplan
 Outline
 -------
 
-The core is 505 x 342.2 um. Its height comes from the macros. Two rows of twelve
-upright macros (166.6 um each) and a middle channel of 9 um give 2 x 166.6 + 9 = 342.2
-um. Its width comes from the utilization of 52%:
+RTL freeze is declared at commit 0ab7dd6, whose RTL the layout is built from. The
+outline is frozen with it, from the synthesized area of that RTL:
 
-* The 24 macros cover 24 x 20.33 x 166.6 = 81,287 um2.
-* The standard cells are estimated at about 8,600 um2 (about 50,000 placed cells at an
-  average of 0.17 um2).
-* At 52%, the core needs (81,287 + 8,600) / 0.52, about 172,900 um2, which is 505 um
-  wide at a height of 342.2 um.
+* The core's height comes from the macros. Two rows of twelve upright macros
+  (166.6 um each) and a middle channel of 9.1 um give 342.36 um on the placement grid.
+* The 24 macros cover 24 x 20.33 x 166.6 = 81,287.5 um2.
+* The synthesized standard cells cover 11,409.2 um2. Scan flops, the clock tree,
+  repair and hold buffers add about 18% by placement (route-1 measured 14,589 um2 of
+  cells at the end), so the floorplan plans 1.18 x 11,409.2 = 13,462.9 um2.
+* At 52%, the core needs (81,287.5 + 13,462.9) / 0.52 = 182,212 um2, which is
+  532.22 um wide at a height of 342.36 um.
 
-The macros alone fill 47% of this core. Each quadrant holds six macros (6 x 20.33 =
-122.0 um), three pin channels of 20 um and two gaps of 2 um where macros stand back to
-back, 186 um in all. That leaves 505 - 2 x 186 = 133 um for the central strip.
-
-The outline is fixed at RTL freeze from the placed area. RTL freeze has not been
-declared, and these are the planned figures.
+The core is therefore 532.224 x 342.360 um, with an aspect of 1.555:1. The die adds a
+margin of 2.16 um on each side for the pins and is 536.544 x 346.680 um (1.548:1).
+route-1, with every tree and hold buffer placed, reached 52.3% on this outline.
+flow/floorplan.py derives these figures in every run and writes them to
+reports/floorplan.txt.
 
 Deviation from the aspect ratio
 -------------------------------
 
 The targets ask for an aspect of about 1.6:1 at 52% utilization. This outline is
-1.48:1. The
-two cannot both hold with two macro rows. At 52% the area is fixed at about 172,900 um2,
-and 1.6:1 would then need a core 329 um high, less than the 342.2 um that two rows
-need. At a height of 342.2 um, 1.6:1 would need 547.5 um of width and leave a
-utilization of 48%. The utilization is kept, because it fixes the area, and the aspect
-is listed as a deviation. A narrower middle channel moves the aspect toward 1.6:1.
+1.555:1. The two cannot both hold with two macro rows. At 52% the area is fixed at
+about 182,200 um2, and 1.6:1 would then need a core 337.5 um high, less than the
+342.36 um that two rows need. The utilization is kept, because it fixes the area, and
+the aspect is listed as a deviation.
 
 Macro placement
 ---------------
@@ -836,7 +835,9 @@ The cells draw from M1 and M2 rails. Vertical M5 straps run over the whole core 
 cross the macros' M4 supply stripes, which connects every macro. Horizontal M8 and
 vertical M9 straps carry the current across the block, and the block is fed through
 its M9 straps, which are its power pins. M6 and M7 carry no straps and keep their
-tracks for the bus, the read data and the vertical signal runs.
+tracks for the bus, the read data and the vertical signal runs. The M5 to M8 via
+stacks are capped at seven rows of cuts, because a stack the full width of an M8 strap
+leaves M6 pads taller than the 0.64 um that the layout rules allow.
 
 The limit for static IR drop is 3% on each rail. The block and the top level share
 it, because their drops add. The block's own part, from its M9 pins to any
@@ -931,7 +932,7 @@ Budgets
      - 52%
      - ``scripts/check_floorplan.py``
    * - Aspect ratio
-     - 1.6:1, planned 1.48:1 (deviation)
+     - 1.6:1, frozen outline 1.555:1 (deviation)
      - ``scripts/check_floorplan.py``
    * - Static IR drop
      - 3% per rail, of which 1% in the block
@@ -1243,10 +1244,71 @@ unknown address or write enable. With ``--netlist`` it simulates a gate-level ne
 instead. It passes on the RTL in this repository and runs in continuous integration
 (``make four-state``).
 
-Not yet run
------------
+Scan flush of the final netlist
+-------------------------------
 
-The bench on the synthesized and routed netlists, the four-state simulation of the
-current netlist, and the scan flush through every chain have not been run.
-Nothing after placement has been run: clock tree synthesis, routing, extraction,
-sign-off timing at SS and FF, the lane skew report, IR drop, DRC and LVS.
+The finish stage writes the final netlist and the chain file reports/scan_chains.json,
+which gives each chain's clock, ports, length, scan_out inversion and flops in shift
+order. SDFHx1 has only a QN output, so every stage inverts, and the file records the
+inversion at each SI pin.
+
+``make scan-flush`` first traces every chain in the netlist from scan_in through SI and
+QN to scan_out and compares the flops, their order, the inversions and the clock with
+the chain file. It then simulates the netlist in Icarus in shift mode, with scan_en at
+1, the resets inactive and core_clk, mi_clk and pclk at 10 ns. Each scan_in receives
+0, 0, 1, 1, 0, 1, a walking one and the pattern again for the longest chain's length
+plus 47 cycles. Each scan_out must repeat that stream bit for bit, delayed by the
+chain's length and inverted where the file says so. A run takes about 3.5 minutes.
+``python3 scripts/scan_flush.py --break CHAIN`` ties one flop's SI pin to 0 and shows
+the check fail.
+
+``make four-state-netlist`` runs the reset simulation above on the final netlist. Every
+flop starts unknown, and the resets and clocks are those of the RTL run. scan_out is
+reported but not judged there, because in the netlist it carries the last flop of each
+chain, and that flop need not have a reset. Both scripts use the kit's cell models with
+20 ps added from clock to output.
+
+Layout targets
+--------------
+
+``make layout-targets`` measures, on the final database with the flow's extracted
+parasitics, the targets that the sign-off command does not measure. It runs one
+OpenROAD session for each corner (SS, FF and TT), each with only that corner's Liberty
+loaded, because a generated clock's latency mixes the corners when several are loaded.
+Delays are nominal, without the SDC's derates.
+
+* core_clk skew over every flop and macro clock pin, and insertion from the core_clk
+  port, at each corner.
+* fwd_clk's arrival at its pin, measured from the falling core_clk edge that launches
+  it, at each corner.
+* Each lane's skew to fwd_clk at the pins, at SS and FF. The skew is the lane's data
+  arrival minus fwd_clk's arrival after the half period is subtracted, so a positive
+  skew is late data. Lane to lane is the spread over all three lanes and both
+  transitions.
+* Utilization, with cells, taps and macros over the core, and the SLVT share of all
+  cells other than taps and fill.
+
+The script fails where a figure is over its limit or missing, when a corner's run
+crashes or times out, and when the SDC limits clock slew, which it does not measure.
+``--limit`` can only tighten a limit, which shows each check fail.
+
+Memory power estimate
+---------------------
+
+The macro's Liberty carries no power. The sign-off configuration adds 3 mW for each
+memory at an access every cycle, scaled by the memories' mean access rate over the
+workload run. ``make macro-activity`` binds a counter to every memory wrapper, runs the
+workload in Verilator and reports the rate (0.0074, so 0.022 mW per memory). The figure
+is an estimate.
+
+Results
+-------
+
+The first whole sign-off run and the own checks on the final layout are recorded in
+runs/route-2.rst. The function, layout and deck checks pass there, including the bench
+on both netlists, equivalence, DRC and LVS. The crossings check failed on the register
+bundle's synchronizer, whose clear is gated by u_apb.aligned, and passes since that
+register is named under the crossing's gated_by. Hold at FF, the lane outputs'
+hold at SS, the core reset's removal, one slew, the lane flops' offset from the mean
+clock arrival, and the own clock targets (core_clk skew and insertion at SS and TT,
+fwd_clk's arrival at SS) miss, and signoff/pending lists each with its figure.

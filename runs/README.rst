@@ -6,7 +6,8 @@ Every run of the flow that decided something is listed here, failed ones too. Th
 figures are the flow's own reports at the stage reached (placement: slow corner, func
 mode, ideal clocks, estimated wires). Hold figures before the clock tree are not
 meaningful and are given only for completeness. Overflow and DRC counts start at global
-and detailed routing, which no run listed here has reached.
+and detailed routing. From route-1 on, timing figures come from the sign-off command,
+one corner a session, with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +112,32 @@ and detailed routing, which no run listed here has reached.
      - n/a
      - n/a
      - `cts-1 <cts-1.rst>`__
+   * - route-1
+     - RTL 0ab7dd6, flow of place-4, back-end stages of 3499c74 with the fill and supply changes of 35a3ef4
+     - GDS, trial sign-off of layout, decks and timing
+     - +24.5 (sign-off, SS)
+     - 0.0
+     - -15.0 (sign-off, SS); -11.5 (FF)
+     - 0
+     - 1,263 in 2 rules (sign-off deck)
+     - 14,589 (sign-off)
+     - `route-1 <route-1.rst>`__
+   * - route-2
+     - RTL 0ab7dd6, flow 35a3ef4
+     - GDS, whole sign-off run and own checks
+     - +10.6 (sign-off, worst corner)
+     - 0.0
+     - -18.9 (sign-off, FF)
+     - 0
+     - 0 (sign-off deck, 378 sampled windows)
+     - 14,014 (sign-off)
+     - `route-2 <route-2.rst>`__
 
 The layout picture in runs/images/placed.png is generated: flow/place_report.tcl writes it
 for every placement, and it is scaled down for the README with
 ``convert 3_place.png -resize 640x -colors 64 PNG8:placed.png`` (ImageMagick).
+
+runs/images/final.png is generated the same way from the finish stage's
+reports/6_final.png (``convert 6_final.png -resize 800x -colors 64 PNG8:final.png``).
+runs/signoff.csv is written by ``signoff run signoff/fujara_sfn.toml --record`` (run
+route-2); the sign-off command's record check compares later runs with it.

@@ -40,7 +40,8 @@ reason = "Gray-coded pointers of the T2-MI record FIFO"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.u_config_cdc.request_toggle", "u_apb.u_config_cdc.ack_toggle", "u_apb.u_status_cdc.request_toggle", "u_apb.u_status_cdc.ack_toggle", "u_apb.u_parser_cdc.request_toggle", "u_apb.u_parser_cdc.ack_toggle"]
-reason = "request and acknowledge toggles of the register and status bundles"
+gated_by = ["u_apb.aligned"]
+reason = "request and acknowledge toggles of the register and status bundles; the register bundle's pclk side is held in reset until u_apb.aligned, a pclk register set once after each reset by the first status copy"
 
 [[crossing]]
 scheme = "qualified"
