@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 placed cells; the bar is twice that
+# planned size: about 50,000 placed cells is the first estimate; the value
+# here is twice that, since synthesis settings alone move the count by half
 cells = 100000
 
 [limits]
@@ -97,7 +98,7 @@ modes = ["func"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 
-# scan shift: a third of the shift clock
+# scan shift: 30% of the shift clock
 [[timing.port]]
 name = "*"
 modes = ["shift"]
@@ -128,3 +129,9 @@ max = 19
 figure = "emission_latency_spread_cycles"
 value = "bench_max_emission_latency_max_cycles - bench_min_emission_latency_min_cycles"
 max = 0
+
+# outline fixed at RTL freeze: 52% utilization at about 1.6:1 gives a die of
+# 536.544 x 346.680 um (core 532.224 x 342.360 um)
+[[goal]]
+figure = "die_area_um2"
+max = 186010
