@@ -3,7 +3,7 @@ SHELL := /bin/bash
 CONFIG := signoff/fujara_sfn.toml
 
 .PHONY: all ci bench mutants coverage function model-test four-state early signoff lock docs help \
-  scan-flush four-state-netlist layout-targets macro-activity
+  scan-flush four-state-netlist layout-targets macro-activity lane-report pin-order views views-publish latency
 
 all: flow
 
@@ -20,6 +20,10 @@ help:
 	@echo "make early       constraints and taps on the placed database"
 	@echo "make backend     scan, clock tree, routing and finish"
 	@echo "make signoff     every stage, the whole sign-off run and the own layout checks"
+	@echo "make lane-report lane skew to fwd_clk at the pins, SS and FF (RUN=name COMMIT=hash)"
+	@echo "make pin-order   pin order view of the routed block (RUN=name COMMIT=hash)"
+	@echo "make latency     emission latency by channel, mode and offset on the RTL and the final netlist"
+	@echo "make views       hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC (RUN=name COMMIT=hash)"
 
 # Sign-off groups that need only the sources
 lock:
@@ -57,8 +61,41 @@ four-state-netlist: $(OUT)/6_final.gds
 	python3 scripts/four_state_reset.py --netlist $(OUT)/6_final.v --name final_netlist
 
 layout-targets: $(OUT)/6_final.gds
-	python3 scripts/layout_targets.py --db $(OUT)/6_final.odb --spef $(OUT)/objects/5_route.spef \
+	python3 scripts/layout_targets.py --db $(OUT)/6_final.odb --spef $(OUT)/objects/5_eco.spef \
 	  --sdc $(FUNC_SDC) --platform-dir $(PLATFORM_DIR) --threads $(FLOW_THREADS) --memory-limit-gb 8 --out $(OUT)/layout_targets
+
+# Hand-off views and reports name the run and the commit that built the
+# layout; give RUN=name for a recorded run
+RUN ?= unrecorded
+COMMIT ?= $(shell git rev-parse --short HEAD)
+HANDOFF_VIEWS = fujara_sfn.lef fujara_sfn_SS.lib fujara_sfn_TT.lib fujara_sfn_FF.lib \
+  fujara_sfn_func.sdc fujara_sfn_shift.sdc
+
+# Lane skew to fwd_clk at the pins, with a copy in handoff/
+lane-report: $(OUT)/6_final.gds
+	python3 scripts/lane_skew.py --db $(OUT)/6_final.odb --spef $(OUT)/objects/5_eco.spef \
+	  --sdc $(FUNC_SDC) --platform-dir $(PLATFORM_DIR) --threads $(FLOW_THREADS) --memory-limit-gb 8 \
+	  --out $(OUT)/handoff --run $(RUN) --commit $(COMMIT) --copy-to handoff/lane_skew.txt
+
+# Pin order view of the routed block
+pin-order: $(OUT)/6_final.gds
+	openroad -python -no_splash -exit scripts/pin_order.py --db $(OUT)/6_final.odb \
+	  --run $(RUN) --commit $(COMMIT) --out handoff/pin_order.txt
+
+# Hand-off views of the final layout; the models are checked against the
+# lane report
+views: $(OUT)/6_final.gds lane-report
+	python3 scripts/handoff_views.py --out $(OUT) --run $(RUN) --commit $(COMMIT) --platform-dir $(PLATFORM_DIR) \
+	  --threads $(FLOW_THREADS) --memory-limit-gb 8
+	python3 scripts/check_lane_model.py --handoff $(OUT)/handoff --lanes $(OUT)/handoff/lane_skew.json
+
+# Copy the small text views into handoff/ for committing
+views-publish:
+	cp $(addprefix $(OUT)/handoff/,$(HANDOFF_VIEWS)) handoff/
+
+# Emission latency by channel, mode and offset, on the RTL and the final netlist
+latency: $(OUT)/6_final.gds
+	python3 scripts/latency_table.py --netlist $(OUT)/6_final.v --run-name "$(RUN)" --netlist-commit $(COMMIT)
 
 # Memory access rate behind the memories' power in the sign-off configuration
 macro-activity:
@@ -68,8 +105,9 @@ macro-activity:
 # when an earlier one fails, and any failure fails the target
 signoff: finish
 	@status=0; \
+	$(MAKE) --no-print-directory views || { echo "signoff: views failed"; status=1; }; \
 	signoff run $(CONFIG) || status=1; \
-	for target in scan-flush four-state-netlist layout-targets check_floorplan macro-activity; do \
+	for target in scan-flush four-state-netlist layout-targets check_floorplan macro-activity pin-order; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -5,45 +5,72 @@ Fujara-SFN integration notes
 At the chip's top level Fujara-SFN is a hard block of 536.544 x 346.680 um, placed with the
 IFFT to its west, the next block of the frame builder's bus to its east and the
 transmit I/O to its south. Four of them serve the exciter's 16 channels. The block
-routes its signals on M2 to M7 and carries power on M8 and M9, and the top routes no
+routes its signals on M2 to M7 and carries power on M8 and M9, so the top routes no
 signal over it. The ports and their behavior are in `Interface <interface.html>`__,
 and the budgets behind the figures below in the `Specification
 <specification.html#budgets>`__.
+
+Measured figures come from route-2, the latest routed run, which is not signed off and
+is not a release. Its clock tree misses the specification's skew and insertion limits,
+so the clock figures below will change, and you must take them again from the views of
+the release.
 
 
 Hand-off views
 ==============
 
-Every view is written from the routed database, into ``build/fujara_sfn/handoff/``.
-The flow ends at placement so far, so none of the views exists yet, and the make target
-that writes them is still to come.
+Every view is written from the final layout by its make target into
+``build/fujara_sfn/handoff/``. The LEF abstract, the Liberty models, the SDCs, the lane
+report and the pin order are also kept in ``handoff/``, whose README gives each view's
+size and the run that made it. Netlist, SPEF and GDS are built, never committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 16 18 66
 
    * - View
+     - Make target
      - Contents
    * - GDS
-     - The block's layout with the 24 macros merged in.
+     - ``make views``
+     - The block's layout. The kit's fakeram7_2048x39 has no layout, so the 24 macros are
+       references to an empty cell, and the macro's own GDS must be merged at the top.
    * - LEF abstract
-     - Outline, pins with their layers and positions, obstructions on M1 to M8, and the
-       VDD and VSS straps on M9 as pins.
+     - ``make views``
+     - Outline, signal pins with their layers and shapes, obstructions on M1 to M8 over
+       the whole outline, and the VDD and VSS straps on M9 as pins
    * - Liberty
-     - A timing model for SS and FF, each written in a session of its own and from
-       constraints without a driving cell on the clock ports. The lane outputs have
-       arcs from the rising edge of core_clk, and fwd_clk has its arc from the falling
-       edge. From them the top reads each lane's skew to fwd_clk at the pins.
-   * - Netlist
-     - Verilog of the routed block, scan flops and chains included.
-   * - SPEF
-     - Extracted parasitics for each corner.
+     - ``make views``
+     - A timing model for SS, TT and FF, each written in a session of its own and from
+       constraints without a driving cell. The lane outputs have arcs from the rising
+       edge of core_clk, fwd_clk has its arc from the falling edge, and the clock ports
+       carry their latency.
    * - SDC
-     - ``fujara_sfn_func.sdc`` and ``fujara_sfn_shift.sdc``, one for each mode.
+     - ``make views``
+     - One for each mode, ``fujara_sfn_func.sdc`` and ``fujara_sfn_shift.sdc``, with the
+       clock arrivals that the block's budgets count from written out for each corner
+   * - Netlist
+     - ``make views``
+     - Verilog of the routed block, with the scan flops and chains
+   * - SPEF
+     - ``make views``
+     - Extracted parasitics of the routed block, one file for every corner, since the kit
+       has one set of extraction rules
+   * - Lane report
+     - ``make lane-report``
+     - Each lane's skew to fwd_clk at the pins, from extracted parasitics at SS and FF
    * - Pin order
-     - The order of the pins on each edge, as in the tables below.
+     - ``make pin-order``
+     - Every pin by edge and in order along it, with its layer, center, shape and
+       direction, and the check of the bus, IFFT and lane order (Pins)
 
-Take the views from the same routed database. A top balanced to an earlier abstract
+``make pin-order`` needs the run's name and commit, which it writes into the view, for
+example ``make pin-order RUN=route-2 COMMIT=7736be0``. It reads ``6_final.odb`` of the
+build (``PIN_ORDER_DB`` selects another database) and fails, writing nothing, if a pin
+has no shape on an edge, if two pins overlap, or if the bus, IFFT or lane order is
+broken. On route-2 it runs in about 7 s and 1.6 GB.
+
+Take every view from the same routed database. A top balanced to an earlier abstract
 (for example one written after clock tree synthesis) sees a different clock latency
 from the final block and can miss hold.
 
@@ -51,39 +78,46 @@ from the final block and can miss hold.
 Pins
 ====
 
-The exact coordinates are in the LEF abstract. Within a vector the bits run from bit 0
-upward, from west to east on the north edge and from south to north on the west and
-east edges.
+``handoff/pin_order.txt`` gives every pin with its coordinates. The table summarizes it
+for route-2. Within a vector the bits run from bit 0 upward, from west to east on the
+north and south edges and from south to north on the west and east edges.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 58 30
+   :widths: 10 56 34
 
    * - Edge
      - Order
-     - Position and layer
+     - Position (um) and layer
    * - North
-     - pclk, presetn, apb_psel, apb_penable, apb_pwrite, apb_paddr[11:0],
-       apb_pwdata[31:0], apb_prdata[31:0], apb_pready, apb_pslverr, core_rst_n,
-       core_clk, pps_in, scan_en, scan_in[7:0], scan_out[7:0], mi_clk, mi_rst_n,
-       mi_tvalid, mi_tready, mi_tlast, mi_tkeep[7:0], mi_tdata[63:0], from west to east
-     - Over the central strip (133 um), core_clk near its center, on M5 and M7
+     - mi_clk, mi_rst_n, mi_tdata, mi_tkeep, mi_tlast, mi_tready, mi_tvalid
+     - x 206.844 to 258.060, M5
+   * - North
+     - core_clk, core_rst_n, pps_in
+     - x 261.420 to 262.764, M5
+   * - North
+     - scan_en, scan_in, scan_out
+     - x 266.124 to 276.924, M5
+   * - North
+     - pclk, presetn, apb_paddr, apb_penable, apb_prdata, apb_pready, apb_psel,
+       apb_pslverr, apb_pwdata, apb_pwrite
+     - x 280.332 to 335.676, M5
    * - West
-     - ifft_data[31:0], ifft_channel[1:0], ifft_symbol_start, ifft_superframe_start,
-       ifft_superframe_idx[3:0], ifft_valid, ifft_ready[3:0], from south to north
-     - Over the south row, ending just below the middle channel, on M6
+     - ifft_channel, ifft_data, ifft_ready, ifft_superframe_idx, ifft_superframe_start,
+       ifft_symbol_start, ifft_valid
+     - y 159.312 to 187.472 at a pitch of 0.64, around the middle channel, M6
    * - West
-     - fb_in_data[255:0], fb_in_valid, from south to north
-     - Over the north row, on M6
+     - fb_in_data, fb_in_valid
+     - y 208.464 to 339.536 at a pitch of 0.512, over the north row, M6
    * - East
-     - fb_out_data[255:0], fb_out_valid, from south to north
-     - Over the north row, each at the height of its fb_in pin, on M6
+     - fb_out_data, fb_out_valid
+     - The heights of fb_in_data and fb_in_valid, M6
    * - South
-     - lane_data[0], lane_data[1], fwd_clk, lane_frame, from west to east
-     - Adjacent pins 1 um apart at the center of the south edge, on M5
+     - lane_data[0], lane_data[1], fwd_clk, lane_frame
+     - x 267.516 to 269.532 at a pitch of 0.672, M5
 
-Bus bit i sits at the same height on both edges, bit 0 lowest, in the order that both
-neighbors use, and the bus needs no crossing at the top.
+The north pins are spaced 0.672 um apart, with a gap between the groups. Every pin shape
+reaches 0.48 um (M5) or 0.64 um (M6) into the die.
 
 
 Clocks
@@ -91,15 +125,14 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 40 46
+   :widths: 12 26 62
 
    * - Clock
      - Source
      - Notes
    * - core_clk
      - Chip PLL, 1.0 GHz
-     - Enters over the central strip. The block's insertion, at most 350 ps, is in the
-       Liberty, and the top balances its tree to it.
+     - Enters at its north pin (x 261.420 um) over the central strip
    * - mi_clk
      - Network MAC, 156.25 MHz
      - Asynchronous to the other clocks
@@ -110,35 +143,135 @@ Clocks
      - Output, core_clk divided by two on its falling edges
      - Forwarded with the lanes to the transmit I/O
 
-All three input clocks run at 10 ns in shift mode. The block's constraints take 3% of
-each period as setup uncertainty and 8 ps for hold. The PLL's jitter must fit inside
-that share of core_clk's budget.
+Feed core_clk straight to its pin and balance the top's tree to the block's latency in
+its Liberty. The block's constraints take 3% of each period as setup uncertainty and
+8 ps for hold, and the PLL's jitter must fit inside that share of core_clk's budget.
+All three input clocks run at 10 ns in shift mode.
+
+The table gives route-2's clock arrivals, each measured from the clock's own pin. The
+port budgets count from the mean arrival at the registers, and the specification limits
+core_clk's insertion to 350 ps and its skew to 80 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - route-2 (ps)
+     - SS
+     - TT
+     - FF
+   * - core_clk, mean arrival at the registers
+     - 393.6
+     - 309.5
+     - 266.9
+   * - core_clk, latest arrival (insertion)
+     - 466.1
+     - 357.9
+     - 303.2
+   * - core_clk skew over flops and macro clock pins
+     - 148.0
+     - 98.7
+     - 76.8
+   * - mi_clk, mean arrival
+     - 194.8
+     - 145.1
+     - 119.4
+   * - pclk, mean arrival
+     - 205.8
+     - 154.8
+     - 129.0
+   * - fwd_clk at its pin, after the falling core_clk edge
+     - 478.5
+     - 367.7
+     - 309.1
+
+Define fwd_clk at the top as a generated clock on the block's fwd_clk pin, with
+core_clk's pin as its master, divided by two on the falling edges (``-edges {2 4 6}``).
+The lanes are then timed against it on both edges.
+
+
+Frame builder bus
+=================
+
+The bus enters on the west edge and leaves on the east edge through two flop stages on
+core_clk. The first stage stands at the west edge of the central strip and the second
+at its east edge, each flop at the height of its bit, so no segment inside the block is
+longer than 186 um. fb_out_data and fb_out_valid in cycle t + 2 equal fb_in_data and
+fb_in_valid in cycle t.
+
+fb_in_data[i] and fb_out_data[i] sit at the same height, bit 0 lowest and the valid bit
+above bit 255, which is the bit order that both neighbors use. Abutting blocks therefore
+connect bit for bit with straight routes and no crossing at the top. The pin order
+view checks this on every run.
+
+Each side has 500 ps outside the block, counted from the mean clock arrival at the
+block's registers. Only the two valid flops are reset, synchronously by the core reset.
+fb_out_valid is 0 from the first core_clk edge in a core reset up to and including
+cycle 1 after it, and beats presented during the reset are lost.
 
 
 Lanes beyond the pins
 =====================
 
-At the block's pins each lane's data edge leads the fwd_clk edge by 500 ps, within 60
-ps either way at SS and FF, and the lanes lie within 40 ps of each other. The top
-receives these figures, and spends none of them. It must route lane_data[1:0],
+At the block's pins each lane's data edge leads the fwd_clk edge by 500 ps, within
+60 ps either way at SS and FF, and the lanes lie within 40 ps of each other. In route-2
+the data reaches the pins 46.8 ps (SS) and 24.3 ps (FF) ahead of that point, and the
+lanes lie within 2.9 ps of each other. ``make lane-report`` gives these figures for the
+database that you receive.
+
+The top receives these figures and spends none of them. It must route lane_data[1:0],
 lane_frame and fwd_clk to the transmit I/O as a matched group, with equal length, the
 same layers and the same number of vias and buffers on all four, so that the skew at
-the I/O stays what the block delivers. Any mismatch the top adds is its own to budget
-against the receiver.
+the I/O stays what the block delivers. Any mismatch that the top adds is its own to
+budget against the receiver.
 
-Define fwd_clk at the top as a generated clock on the block's fwd_clk pin, with
-core_clk as its master, divided by two on the falling edges. The lanes are then timed
-against it on both edges.
+
+Emission latency and offset calibration
+=======================================
+
+The time base takes each whole second two to three core cycles after pps_in reaches its
+synchronizer, which lies at most 1 ns inside the block's pin. The first rising edge that
+samples pps_in high is edge e, and the time base reads the new second at edge e + 2
+(`Interface <interface.html#pps-edges>`__). The phase of PPS against core_clk is random,
+so this is 2.5 cycles on average.
+
+A channel's target is its timestamp plus OFFSET_c. The first word of a superframe that
+starts with a match has bit 39 on its lane exactly 19 core cycles after the test cycle m
+in which the time base reached the target, at every offset, mode and channel. Its
+sample is interpolated for the residual T(m) - target, so at the lane flops the
+waveform's sample 0 lies 19 cycles after the target on the time base. The bench
+measures 19 cycles in every run (route-2), and in every case of runs/latency.rst: each
+channel at every FFT size, guard fraction and the offsets 0x80000000, 0 and 0x7FFFFFFF on
+the RTL, and at 1K with guards 1/128 and 1/4 on the route-2 netlist.
+
+The block's part of the emission delay is therefore fixed at about 21.5 ns. OFFSET_c
+moves the emission in steps of 2^-32 s (about 0.23 ns), and a site sets it to the wanted
+emission time, less the timestamp, the block's 21.5 ns and every other delay: the pps_in
+route to the synchronizer, the lane routes, the transmit I/O and the path to the
+antenna. Because the block's part is the same at every offset and mode, one measurement
+at a site calibrates every mode. The calibration holds only while the paths outside the
+block have a fixed latency, so a FIFO in the transmit I/O must come up at the same depth
+after every reset. The PPS sampling flops and the lane flops hang on the same core_clk
+tree, so its insertion cancels apart from the skew between them, and the lane flops'
+path to their pins adds a fraction of a nanosecond.
 
 
 Reset sequencing
 ================
 
-The three resets may be asserted at any time and in any order, and each must stay
-asserted for at least 40 ns. They are asserted asynchronously and released through
-synchronizers inside the block. The top therefore times only their release, as an
-input of the reset's own clock with half a period of budget. During scan shift all
-three must be held inactive (high).
+The three resets, core_rst_n, mi_rst_n and presetn, may be asserted at any time and in
+any order, and each must stay asserted for at least 40 ns. The clocks must run while a
+reset is asserted, because every register behind a synchronizer clears synchronously.
+The resets are asserted asynchronously and released through synchronizers inside the
+block, and each domain leaves reset two of its own clock edges after the last raw reset
+that reaches it ends. The top therefore times only their release, as an input of the
+reset's own clock with half its period as budget (0.5, 3.2 and 5 ns). During scan shift
+all three must be held inactive (high).
+
+Route-2 misses the removal check of core_rst_n at the first stage of a core-domain
+synchronizer by 8.0 ps at FF and 2.7 ps at TT, with the budget's minimum delay of 0.
+Until the block repairs it, keep the release of core_rst_n at the block's pin at least
+10 ps after the mean core_clk arrival.
 
 A typical bring-up releases all three resets, programs the registers, waits for
 STATUS[1] (the core's register copy is valid), sets CONTROL[8] to load the seconds and
@@ -152,21 +285,85 @@ release with one wait state (`Interface <interface.html#registers>`__).
 Scan
 ====
 
-scan_en, scan_in[7:0] and scan_out[7:0] are on the north edge. Chains 0 to 5 are
-clocked by core_clk, chain 6 by mi_clk and chain 7 by pclk. In shift mode every clock
+scan_en, scan_in[7:0] and scan_out[7:0] are on the north edge. Chain k runs from
+scan_in[k] to scan_out[k] on the rising edges of one clock. In shift mode every clock
 runs at 10 ns, scan_en is 1, the resets are inactive, and the scan ports have 3 ns (30%
-of the period) in and out. In functional mode scan_en must be held at 0. It also drives
-SE of every clock gate, which lets the gated registers shift.
+of the period) in and out. In functional mode scan_en must be held at 0, because it also
+drives SE of every clock gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Chain
+     - Clock
+     - Flops (route-2)
+     - scan_out (route-2)
+   * - 0, 2, 3, 5
+     - core_clk
+     - 1,599 each
+     - Inverted
+   * - 1, 4
+     - core_clk
+     - 1,600 each
+     - Not inverted
+   * - 6
+     - mi_clk
+     - 880
+     - Not inverted
+   * - 7
+     - pclk
+     - 1,521
+     - Inverted
+
+The scan flop has only an inverted output, so a chain may invert. The finish stage
+writes ``reports/scan_chains.json`` with each chain's clock, length, inversion and flops
+in shift order, which your pattern tools need. A top that joins chains of different
+clocks needs a lockup latch at each join. In functional mode scan_out[0] is unknown
+after reset in route-2, because chain 0 ends on a flop without a reset, so the top must
+not use scan_out outside shift mode.
 
 
 Power
 =====
 
-VDD and VSS are the M9 straps of the block's grid, which serve as its power pins.
-Connect every one of them. The specification allows 3% of static IR drop on each rail
-from the bumps to any cell, and the block and the top share it because their drops add.
-The block is designed for at most 1% from its M9 pins to its cells and macros. The top
-has 2% from its bumps to the block's M9 pins.
+VDD and VSS are the block's M9 straps, which serve as its power pins. In route-2 there
+are 26 VDD and 27 VSS straps, 1.6 um wide and 10 um apart in turn, across the whole core
+height (y 2.151 to 344.529 um). Connect every one of them to the top's grid on M9.
+
+The specification allows 3% of static IR drop on each rail from the bumps to any cell,
+and the block and the top share it because their drops add (`Specification
+<specification.html#power-grid>`__). The block is designed for at most 1% from its M9
+pins to its cells and macros, which leaves 2% to the top from the bumps to the block's
+M9 pins. Route-2 measures 1.006% (7.0 mV) on VDD, just over the
+block's share, and 0.874% (6.1 mV) on VSS.
+
+Those figures are at the sign-off power of 89.5 mW at TT over the workload run, of
+which 67.7 mW is the memory Liberty's clock-pin power at every edge. With the memories
+at 3 mW for an access every cycle, scaled by their measured access rate, the block
+draws about 21.9 mW. Both rest on the memory's abstract model and are estimates.
+
+
+Flat timing at the top
+======================
+
+When you time the chip flat, with the block's netlist and SPEF in place of its Liberty,
+the block's own paths keep the margins of its sign-off as long as you use its corners
+and derates (5% on cells and nets, 10% on the macros). Common path pessimism is then
+removed up to the core_clk pin.
+
+Keep at least 20 ps of hold slack at every corner on each path that crosses the
+block's boundary. This is the margin to which the block's flow repairs its own hold
+paths, and it covers the difference between the top's extraction of the boundary nets
+and the block's own. The block's budgets give every input and output a minimum delay of
+0 from the mean clock arrival at its registers (266.9 ps after the core_clk pin at FF in
+route-2). An input must therefore not change at its pin before that arrival, and the
+flop that an output feeds must meet hold with data that can change at the pin from that
+arrival on.
+
+A flat run of route-2 shows the block's own misses as well: hold at FF on 20 endpoints
+(worst -18.9 ps, at the memory inputs), the lane outputs' hold at SS (-12.5 ps) and the
+removal of core_rst_n. They remain until the block repairs them.
 
 
 What the top must constrain
@@ -183,6 +380,8 @@ What the top must constrain
   on every output pin, or the block timed again with the real ones.
 * pps_in as an asynchronous input with a bounded delay of its own and no hold check.
   The block bounds its part to 1 ns to the synchronizer.
-* The resets' release against their own clocks, and their minimum length of 40 ns.
+* The resets' release against their own clocks, their minimum length of 40 ns, and
+  running clocks during reset.
 * scan_en at 0 in functional mode, and the shift mode's 3 ns on every scan port.
+* 20 ps of hold slack on the boundary paths in a flat run.
 * The static IR drop within 2% up to the block's M9 pins.

@@ -10,7 +10,8 @@ block sits between the IFFT on its west edge and the transmit I/O on its south e
 and the frame builder's 256-bit bus crosses it from west to east.
 
 The block is one flat ASAP7 partition, ``fujara_sfn``, with a 1.0 GHz core clock, 24
-fakeram7_2048x39 macros and about 50,000 placed cells. Every channel runs at 64/7 MS/s,
+fakeram7_2048x39 macros and about 94,000 placed cells in the corrected plan of
+Floorplan, Size (the requirements' first estimate was about 50,000). Every channel runs at 64/7 MS/s,
 the sample rate of an 8 MHz channel (ETSI EN 302 755, section 9.5), and the block emits
 36.6 MS/s in all. FFT sizes from 1K to 8K and the seven guard fractions of ETSI EN 302
 755, section 9.7, are accepted in any combination.
@@ -705,8 +706,22 @@ Scan
 
 Scan has eight chains, chain k running from scan_in[k] to scan_out[k]. Chains 0 to 5 are
 on core_clk, chain 6 on mi_clk and chain 7 on pclk. The ports are on the north edge.
-The flow swaps flops for scan flops and stitches the chains by location, and the RTL
-carries the scan ports with scan_out tied to 0.
+The flow swaps flops for scan flops and stitches the chains by location after placement,
+and the RTL carries the scan ports with scan_out tied to 0. Once the clock trees are
+built, the tree stage stitches the chains again so that neighbours in a chain share a
+clock leaf, the buffer or clock gate that drives their CLK pins. The core flops are split
+into six sectors around the scan ports a leaf at a time, so the six core chains differ in
+length by at most one flop. Each chain visits its leaves out from the ports and back, and
+the flops of each leaf in turn. Buffers that fed only the old scan connections are
+removed, and the new nets are repaired.
+
+Every chain ends on a flop that the resets clear, so that scan_out is known after reset
+in functional mode. A flop counts as cleared when its D input is a constant and every
+clock gate above it is enabled, with the three resets asserted, scan_en at 0 and every
+other register, macro and input unknown. Where it can, the flow picks an end flop whose
+next state after reset depends only on ports and on other cleared flops. The chain trace
+of the finish stage fails if a chain leaves its clock, or ends on a synchronizer's first
+stage or on a flop that the resets do not clear.
 
 Each chain stays on one clock and on rising edges, so no lockup latch is needed. The
 falling-edge divider flop and the 20 flops of the ten reset synchronizers stay out of
@@ -718,6 +733,254 @@ accounts for it.
 
 Floorplan
 =========
+
+Size
+----
+
+The requirements estimate about 50,000 placed cells, the bus's 512 flops included. The
+block is larger for the same function. Synthesis of the frozen RTL gives 83,486 cells in
+the units below, or 83,457 standard cells and the 24 macros once the netlist is flattened.
+route-2, the latest routed run, places 110,957 cells without fill and taps. Most units
+cost more than their estimates because of the widths of the time arithmetic and the
+pipelining that each needs at 1.0 GHz, and the routed count adds a large number of hold
+buffers to that.
+
+The counts below are those of the synthesis of route-2 (``reports/synth_units.txt`` of
+the build), before the flops are swapped for scan flops. The ASAP7 flops that the flow
+may use have only an inverted output, so a flop whose value is used true also takes an
+inverter. The bus pipe shows this plainly, with 514 flops and 514 inverters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 9 10 8 9 48
+
+   * - Unit
+     - Estimate
+     - Synthesized
+     - Flops
+     - Area (um2)
+     - What the cells pay for
+   * - ``u_farrow``
+     - 16,000
+     - 20,793
+     - 967
+     - 2,362.0
+     - I and Q each sum three products (a1 by mu, a2 by mu2, a3 by mu3) and x0 as 50
+       partial-product rows of 37 bits, which 3:2 compressors reduce to two. A register
+       set follows every stage so that each fits in 1 ns. The unit holds 3,147 XOR and
+       XNOR cells and 883 majority cells, and it is shared by the four channels.
+   * - ``u_rate_loop``
+     - 4,500
+     - 14,499
+     - 1,357
+     - 1,745.9
+     - Four 96-bit due times and a 96-bit accumulator that steps them. The time is
+       compared with the target and the due time in six 16-bit chunks. The residual is
+       multiplied by the 24-bit SAMPLE_RATE as 24 rows of 56 bits in carry-save form,
+       and mu2 and mu3 take two more 16 x 16 products, because no carry may run through
+       a whole product in one cycle.
+   * - ``u_emission``
+     - 3,000
+     - 12,976
+     - 2,910
+     - 1,788.2
+     - Four queued targets a channel, each of 100 bits (superframe index and 96-bit
+       time), which take 1,600 flops. The subsecond product is formed in four 16-bit
+       segments, and the offset is added in 16-bit chunks. Each channel keeps its read
+       position, symbol and frame counts and guard address.
+   * - ``u_time_base``
+     - 3,500
+     - 10,166
+     - 1,192
+     - 1,192.4
+     - A 96-bit time accumulator in 32-bit words with look-ahead carries. The increment
+       is held three cycles ahead (three 64-bit registers and two 33-bit pair sums). A
+       serial divider forms the 64-bit increment with both outcomes of its low part in
+       every step. Two 34-bit cycle counts are compared with four acceptance windows in
+       17-bit halves.
+   * - ``u_apb``
+     - 3,500
+     - 8,661
+     - 2,466
+     - 1,270.6
+     - The 538 bits of the register copy are held three times, in the registers, in
+       the crossing's holding register and in the core's copy. The 334 bits of status
+       and the 64 bits of parser counters are held twice. The rest is the read
+       multiplexer and the access decode.
+   * - ``u_delay``
+     - 5,000
+     - 8,135
+     - 1,320
+     - 1,032.9
+     - Four writers with SEC-DED encoders, an address register beside each of the 16
+       macros, and the 156-bit read path through capture, channel select, transport,
+       tap order and four SEC-DED decoders, one register stage each.
+   * - ``u_parser``
+     - 3,000
+     - 3,514
+     - 270
+     - 415.3
+     - CRC-32 over 64 bits a beat (583 XOR and XNOR cells), header decode and the
+       outcome counters.
+   * - ``u_guard``
+     - 2,500
+     - 1,602
+     - 328
+     - 218.0
+     - Prefix encoding, one address and data register for the eight guard macros, the
+       tail's capture, transport and decode, and the word contents.
+   * - ``u_fifo``
+     - 1,500
+     - 1,552
+     - 558
+     - 255.8
+     - Eight 66-bit records in flops and the Gray-coded pointers.
+   * - ``u_bus_pipe``
+     - 600
+     - 1,030
+     - 514
+     - 172.7
+     - 257 bits through two flop stages, with an inverter after each flop.
+   * - ``u_lane_tx``
+     - 700
+     - 531
+     - 133
+     - 78.6
+     - Word assembly and parity, three serializers and the fwd_clk divider.
+   * - Ten ``sfn_reset_sync`` and the top
+     -
+     - 27
+     - 20
+     - 8.7
+     - Two flops a synchronizer, and seven cells of glue.
+   * - Total
+     - 43,800
+     - 83,486
+     - 12,035
+     - 10,540.6
+     -
+
+From synthesis to the routed block the count grows by a third. The table gives the cells
+of route-2's database after each stage, counted by the names that each step gives its
+cells. Taps, fill and macros are left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 54
+
+   * - Stage
+     - Added
+     - Cells
+     - What was added
+   * - Synthesis
+     -
+     - 83,457
+     - The flattened netlist, with 12,018 flops and 83 clock gates
+   * - Placement
+     - 2,415
+     - 85,872
+     - Timing-driven placement rebuilds the synthesized buffer trees (3,916 synthesized
+       buffers out, 5,303 buffers in). 440 port buffers, fwd_clk's output buffer, 551 buffers on long
+       wires and slew, and 36 tie cells, one for each constant input, are added.
+   * - Scan
+     - 150
+     - 86,022
+     - The flops are swapped one for one. Eight buffers on the scan inputs, and 150 for
+       long wires and slew, are added and eight tie cells are removed.
+   * - Clock tree and repair
+     - 23,110
+     - 109,132
+     - 20,971 hold buffers. The clock tree takes 2,127 cells (1,133 buffers, 812 dummy
+       loads, 84 delay buffers, 89 memory and branch buffers, five buffers on long clock
+       wires and four cells of the lane cluster). One clock gate is cloned, and 11 more
+       repair buffers are added.
+   * - Routing and repair
+     - 1,825
+     - 110,957
+     - 1,760 hold buffers, and buffers for setup, slew and long wires
+   * - Finish
+     - 0
+     - 110,957
+     - Fill only
+
+In the routed block the cells are shared out as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Cells in route-2
+     - Cells
+     - Area (um2)
+     - Share of area
+   * - Logic kept from synthesis
+     - 67,438
+     - 6,685.5
+     - 47.7%
+   * - Flops (11,997 scan flops, 20 synchronizer flops, the divider)
+     - 12,018
+     - 4,380.8
+     - 31.3%
+   * - Hold buffers
+     - 22,731
+     - 1,657.1
+     - 11.8%
+   * - Clock tree
+     - 2,127
+     - 532.8
+     - 3.8%
+   * - Buffers of timing-driven placement
+     - 5,294
+     - 494.3
+     - 3.5%
+   * - Slew, long-wire and setup repair
+     - 786
+     - 193.9
+     - 1.4%
+   * - Port buffers
+     - 449
+     - 45.8
+     - 0.3%
+   * - Clock gates and tie cells
+     - 114
+     - 23.3
+     - 0.2%
+   * - Total
+     - 110,957
+     - 14,013.6
+     - 100%
+
+The hold buffers come from the spread of route-2's clock tree, and most of them sit on
+scan shift paths (run record of route-2, diagnosis of the clock tree). The plan allowed
+about 6,200 at the macro inputs.
+
+The corrected plan is therefore about 94,000 placed cells. It is the synthesized 83,457
+cells, the 4,769 cells that route-2 adds besides hold buffers, and the earlier allowance
+of about 6,200 hold buffers. That allowance holds only with a clock tree within its skew
+limit of 80 ps, and route-2's tree misses it. In area the plan comes to about
+12,800 um2, which is 1.12 times the 11,409.2 um2 of synthesized cells after the scan
+swap, inside the growth of 1.18 that the outline allows. The sign-off configuration
+plans 100,000 cells, and its size check allows the synthesized netlist 1.5 times that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Cells
+     - Source
+   * - Requirements' estimate
+     - about 50,000
+     - Requirements
+   * - Corrected plan
+     - about 94,000
+     - This section
+   * - Synthesized
+     - 83,457 (83,486 by unit)
+     - route-2
+   * - Placed and routed, without fill and taps
+     - 110,957 (14,013.6 um2)
+     - route-2, the latest routed run
 
 Outline
 -------
@@ -736,7 +999,8 @@ outline is frozen with it, from the synthesized area of that RTL:
 
 The core is therefore 532.224 x 342.360 um, with an aspect of 1.555:1. The die adds a
 margin of 2.16 um on each side for the pins and is 536.544 x 346.680 um (1.548:1).
-route-1, with every tree and hold buffer placed, reached 52.3% on this outline.
+route-1, with every tree and hold buffer placed, reached 52.3% on this outline, and
+route-2 reached 52.6% with 14,013.6 um2 of cells (1.23 times the 11,409.2 um2 above).
 flow/floorplan.py derives these figures in every run and writes them to
 reports/floorplan.txt.
 
@@ -809,7 +1073,7 @@ Pins
    * - North
      - core_clk, core_rst_n, pps_in, scan_en, scan_in[7:0], scan_out[7:0], mi_clk,
        mi_rst_n, mi_t*, pclk, presetn, apb_*
-     - Over the central strip, on M5 and M7
+     - Over the central strip, on M5
    * - West
      - fb_in_data[255:0], fb_in_valid
      - Over the north row, on M6
@@ -939,7 +1203,7 @@ Budgets
      - Sign-off
    * - Emission latency
      - 19 cycles at every offset and mode
-     - Bench, latency run
+     - Bench, latency and latency_sweep runs (runs/latency.rst)
    * - Throughput
      - 64/7 MS/s a channel, 36.6 MS/s in all
      - Bench, workload run
@@ -1012,6 +1276,19 @@ register write or a reconciliation in the same test as a reached target.
 
 ``make bench`` runs the twelve runs through the sign-off command, each selected with
 ``+test=NAME``. All twelve pass, in about 65 s with the build.
+
+The testbench has one more run, latency_sweep, which is not one of the twelve that the
+sign-off command runs. It sets every channel in turn to each FFT size and guard fraction
+with OFFSET_c at 0x80000000, 0 and 0x7FFFFFFF, and matches a fresh superframe twice in
+each case, with the residual aimed at the first and the last cycle of the test window.
+It prints one LATENCY line for each case with the number of matches and the latencies
+measured. ``make latency`` (scripts/latency_table.py) builds the testbench in Verilator
+with the kit's cell models and a macro model whose write is corrected to replace the
+word, runs the full sweep on the RTL and 1K symbols with guards 1/128 and 1/4 on the
+final netlist, and writes runs/latency.rst. The script fails on a missing or unparsed
+line, a case whose matches were not all measured, a latency that differs between
+matches or exceeds 19 cycles, and a bench that does not pass. The netlist simulates at
+about 350 cycles a second, so the other modes are simulated on the RTL only.
 
 .. list-table::
    :header-rows: 1
@@ -1264,8 +1541,8 @@ the check fail.
 
 ``make four-state-netlist`` runs the reset simulation above on the final netlist. Every
 flop starts unknown, and the resets and clocks are those of the RTL run. scan_out is
-reported but not judged there, because in the netlist it carries the last flop of each
-chain, and that flop need not have a reset. Both scripts use the kit's cell models with
+judged there like every other control output, because every chain ends on a flop that
+the resets clear. Both scripts use the kit's cell models with
 20 ps added from clock to output.
 
 Layout targets

@@ -2,13 +2,14 @@
 
 include flow/backend_settings.mk
 
-.PHONY: scan cts route finish backend backend_times
+.PHONY: scan cts route eco finish backend backend_times
 
 backend: finish
 
 scan: $(OUT)/3_scan.odb
 cts: $(OUT)/4_cts.odb
 route: $(OUT)/5_route.odb
+eco: $(OUT)/5_eco.odb
 finish: $(OUT)/6_final.gds
 
 # Settings of the named sections of backend_settings.mk
@@ -23,9 +24,11 @@ define backend_key
 endef
 
 SCAN_INPUTS   = $(OUT)/3_place.odb flow/scan_stitch.py flow/load.tcl flow/rc.tcl flow/flow.sdc $(FUNC_SDC)
-CTS_INPUTS    = $(OUT)/3_scan.odb flow/cts.tcl flow/load.tcl flow/rc.tcl flow/report.tcl flow/flow.sdc $(FUNC_SDC)
+CTS_INPUTS    = $(OUT)/3_scan.odb flow/cts.tcl flow/clock_tree.py flow/scan_stitch.py flow/cts_repair.tcl \
+  flow/load.tcl flow/rc.tcl flow/report.tcl flow/flow.sdc $(FUNC_SDC)
 ROUTE_INPUTS  = $(OUT)/4_cts.odb flow/route.tcl flow/load.tcl flow/rc.tcl flow/report.tcl flow/flow.sdc $(FUNC_SDC)
-FINISH_INPUTS = $(OUT)/5_route.odb flow/finish.tcl flow/scan_stitch.py flow/load.tcl $(PLATFORM_DIR)/KLayout/asap7.lyt
+ECO_INPUTS    = $(OUT)/5_route.odb flow/eco.tcl flow/load.tcl flow/rc.tcl flow/report.tcl flow/flow.sdc $(FUNC_SDC)
+FINISH_INPUTS = $(OUT)/5_eco.odb flow/finish.tcl flow/scan_stitch.py flow/load.tcl $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 $(OUT)/keys/scan.key: $(OUT)/3_place.odb FORCE
 	$(call backend_key,$(SCAN_INPUTS),Design Synthesis Floorplan,Scan)
@@ -36,7 +39,10 @@ $(OUT)/keys/cts.key: $(OUT)/3_scan.odb FORCE
 $(OUT)/keys/route.key: $(OUT)/4_cts.odb FORCE
 	$(call backend_key,$(ROUTE_INPUTS),Design Synthesis Floorplan,Clock Routing)
 
-$(OUT)/keys/finish.key: $(OUT)/5_route.odb FORCE
+$(OUT)/keys/eco.key: $(OUT)/5_route.odb FORCE
+	$(call backend_key,$(ECO_INPUTS),Design Synthesis Floorplan,Clock Routing Eco)
+
+$(OUT)/keys/finish.key: $(OUT)/5_eco.odb FORCE
 	$(call backend_key,$(FINISH_INPUTS),Design Floorplan,Finish)
 
 # Stream with the kit's cells; the memory has no layout and stays an abstract
@@ -52,12 +58,22 @@ $(OUT)/3_scan.odb: $(OUT)/keys/scan.key
 	$(MEASURE) $(OUT)/logs/3_scan.time $(OPENROAD_PYTHON) -log $(OUT)/logs/3_scan.log flow/scan_stitch.py
 	@tail -1 $(OUT)/logs/3_scan.time
 
-# Clock tree, timing repair and legalisation
+# Lane cluster, clock trees, scan order by clock leaf, timing repair
 $(OUT)/4_cts.odb: $(OUT)/keys/cts.key
-	@echo "cts: clock tree, setup and hold repair at both corners"
+	@echo "cts: lane cluster at the south pins"
 	@mkdir -p -m 700 $(OUT)/objects/display
-	$(PICTURE_ENV) $(MEASURE) $(OUT)/logs/4_cts.time $(OPENROAD) -log $(OUT)/logs/4_cts.log flow/cts.tcl
-	@tail -1 $(OUT)/logs/4_cts.time
+	$(MEASURE) $(OUT)/logs/4_1_cluster.time $(OPENROAD) -log $(OUT)/logs/4_1_cluster.log flow/cts.tcl
+	@tail -1 $(OUT)/logs/4_1_cluster.time
+	@echo "cts: clock trees of $(CLOCK_TREE_PORTS)"
+	$(MEASURE) $(OUT)/logs/4_2_tree.time $(OPENROAD_PYTHON) -log $(OUT)/logs/4_2_tree.log flow/clock_tree.py
+	@tail -1 $(OUT)/logs/4_2_tree.time
+	@echo "cts: scan chains in clock leaf order"
+	$(MEASURE) $(OUT)/logs/4_3_scan.time $(OPENROAD_PYTHON) -log $(OUT)/logs/4_3_scan.log flow/scan_stitch.py \
+	  --reorder $(OUT)/objects/4_2_tree.odb $(OUT)/objects/4_3_scan.odb
+	@tail -1 $(OUT)/logs/4_3_scan.time
+	@echo "cts: setup and hold repair at both corners"
+	$(PICTURE_ENV) $(MEASURE) $(OUT)/logs/4_4_repair.time $(OPENROAD) -log $(OUT)/logs/4_4_repair.log flow/cts_repair.tcl
+	@tail -1 $(OUT)/logs/4_4_repair.time
 
 # Global route, antenna repair and detailed route
 $(OUT)/5_route.odb: $(OUT)/keys/route.key
@@ -70,6 +86,17 @@ $(OUT)/5_route.odb: $(OUT)/keys/route.key
 	$(PICTURE_ENV) ROUTE_STEP=detail $(MEASURE) $(OUT)/logs/5_2_detail.time \
 	  $(OPENROAD) -log $(OUT)/logs/5_2_detail.log flow/route.tcl
 	@tail -1 $(OUT)/logs/5_2_detail.time
+
+# Timing ECO on the routed database: repair, then route the changed nets
+$(OUT)/5_eco.odb: $(OUT)/keys/eco.key
+	@echo "eco: slew and hold repair on extracted parasitics"
+	ECO_STEP=repair $(MEASURE) $(OUT)/logs/5_3_eco_repair.time \
+	  $(OPENROAD) -log $(OUT)/logs/5_3_eco_repair.log flow/eco.tcl
+	@tail -1 $(OUT)/logs/5_3_eco_repair.time
+	@echo "eco: detailed route of the changed nets"
+	ECO_STEP=detail $(MEASURE) $(OUT)/logs/5_3_eco_detail.time \
+	  $(OPENROAD) -log $(OUT)/logs/5_3_eco_detail.log flow/eco.tcl
+	@tail -1 $(OUT)/logs/5_3_eco_detail.time
 
 # Fill, database, DEF, netlist and GDS
 $(OUT)/6_final.gds: $(OUT)/keys/finish.key
@@ -87,5 +114,5 @@ $(OUT)/6_final.gds: $(OUT)/keys/finish.key
 	@tail -1 $(OUT)/logs/6_gds.time
 
 backend_times:
-	@for stage in 3_scan 4_cts 5_1_global 5_2_detail 6_finish 6_gds; do \
+	@for stage in 3_scan 4_1_cluster 4_2_tree 4_3_scan 4_4_repair 5_1_global 5_2_detail 5_3_eco_repair 5_3_eco_detail 6_finish 6_gds; do \
 	  test -f $(OUT)/logs/$$stage.time && printf '%-10s %s\n' $$stage "$$(tail -1 $(OUT)/logs/$$stage.time)"; done; true

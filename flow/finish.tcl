@@ -1,5 +1,5 @@
 # Final views of fujara_sfn
-read_db $::env(OUT)/5_route.odb
+read_db $::env(OUT)/5_eco.odb
 set reports $::env(OUT)/reports
 set platform $::env(PLATFORM_DIR)
 

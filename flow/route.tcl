@@ -15,7 +15,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
   # Route signals on M2 to M7 and clocks from M4; M8 and M9 carry the supplies only
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     $::env(ROUTE_LAYER_ADJUSTMENT)
 
@@ -31,7 +31,15 @@ if {$::env(ROUTE_STEP) eq "global"} {
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -verbose
+
+  # Repair hold at the memories with a margin of their own. Their input wires
+  # are long, and in route-2 they lost about 20 ps of hold slack between global
+  # and detailed routing; the rest of the design keeps the small general margin.
+  set_clock_uncertainty -hold [expr {8 + $::env(MEMORY_HOLD_MARGIN_PS)}] \
+    [get_pins -of_objects [get_cells -filter "ref_name == fakeram7_2048x39"] -filter "lib_pin_name == clk"]
+  unset_dont_use $::env(HOLD_CELLS)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+  set_dont_use $::env(HOLD_CELLS)
   detailed_placement
   check_placement -verbose
   global_connect

@@ -4,6 +4,7 @@ import math
 import os
 import re
 import sys
+from collections import defaultdict
 
 import odb
 from openroad import Design, Tech
@@ -16,18 +17,24 @@ target_db = f"{out}/3_scan.odb"
 chains_json = f"{out}/reports/scan_chains.json"
 chain_count = int(env["SCAN_CHAINS"])
 core_chains = chain_count - 2
-input_buffer_master = env["SCAN_INPUT_BUFFER"]
+chain_clocks = ["core_clk"] * core_chains + ["mi_clk", "pclk"]
+reset_ports = ("core_rst_n", "mi_rst_n", "presetn")
 
-# With --trace DATABASE, only record the chains of a finished database
+# With --trace DATABASE, only record and check the chains of a finished database.
+# With --reorder IN OUT, re-stitch the chains of a database with a built clock tree.
 trace_only = len(sys.argv) > 2 and sys.argv[1] == "--trace"
+reorder = len(sys.argv) > 3 and sys.argv[1] == "--reorder"
 if trace_only:
     target_db = sys.argv[2]
+elif reorder:
+    source_db, target_db = sys.argv[2], sys.argv[3]
+elif len(sys.argv) > 1:
+    sys.exit("usage: scan_stitch.py [--trace DATABASE | --reorder IN OUT]")
 
-# Read the placed design, with the kit's timing views for the repair below
+# Read the design, with the kit's views for the repair and the reset analysis below
 tech = Tech()
 design = Design(tech)
-if not trace_only:
-    design.evalTclString(f"source {flow_dir}/load.tcl")
+design.evalTclString(f"source {flow_dir}/load.tcl")
 design.readDb(target_db if trace_only else source_db)
 block = design.getBlock()
 db = block.getDb()
@@ -128,7 +135,7 @@ def trace(index):
 
 
 def write_chains():
-    clocks = ["core_clk"] * core_chains + ["mi_clk", "pclk"]
+    clocks = chain_clocks
     records = []
     for index in range(chain_count):
         flops, out_parity = trace(index)
@@ -153,8 +160,635 @@ def write_chains():
     return records
 
 
+# All scan ports sit together on the north edge, so every chain starts and
+# ends there: split the flops into sectors around the ports, then run out
+# along one half of each sector and back along the other.
+ports = [port_center(f"scan_in[{index}]") for index in range(chain_count)]
+ports += [port_center(f"scan_out[{index}]") for index in range(chain_count)]
+origin = (sum(x for x, _ in ports) / len(ports), sum(y for _, y in ports) / len(ports))
+
+
+def angle(item, place=center):
+    x, y = place(item)
+    return math.atan2(y - origin[1], x - origin[0]) % (2 * math.pi)
+
+
+def radius(item, place=center):
+    x, y = place(item)
+    return math.hypot(x - origin[0], y - origin[1])
+
+
+def split(items, parts, key):
+    items = sorted(items, key=key)
+    bounds = [round(len(items) * part / parts) for part in range(parts + 1)]
+    return [items[bounds[part]:bounds[part + 1]] for part in range(parts)]
+
+
+def serpentine(items, outward, place=center):
+    """Order items band by band in radius, alternating the angular direction."""
+    bands = max(1, round(math.sqrt(len(items) / 2)))
+    rings = split(items, bands, lambda item: radius(item, place))
+    order = []
+    for number, ring in enumerate(rings):
+        ring = sorted(ring, key=lambda item: angle(item, place), reverse=number % 2 == 1)
+        order += ring
+    return order if outward else order[::-1]
+
+
+# Find each scan output's tie and its pass buffer
+def output_driver(index):
+    net = block.findBTerm(f"scan_out[{index}]").getNet()
+    source = driver(net)
+    if source is None:
+        sys.exit(f"scan: scan_out[{index}] has no driver")
+    cell = source.getInst()
+    if not is_buffer(cell.getMaster()):
+        sys.exit(f"scan: scan_out[{index}] is driven by {cell.getMaster().getName()}, not a buffer")
+    return cell.findITerm("A")
+
+
+def parse_function(text):
+    """Parse a Liberty function into a tree of ("pin", name), ("constant", value),
+    ("not", node) and ("and" | "or" | "xor", left, right)."""
+    tokens = re.findall(r"[A-Za-z_]\w*|[01!'()*&+|^]|\S", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def opens(token):
+        return token is not None and (token in ("!", "(", "0", "1") or re.match(r"[A-Za-z_]", token))
+
+    def primary():
+        token = take() if peek() is not None else None
+        if token == "!":
+            node = ("not", primary())
+        elif token == "(":
+            node = either()
+            if peek() != ")":
+                raise ValueError(f"unclosed parenthesis in {text}")
+            take()
+        elif token in ("0", "1"):
+            node = ("constant", int(token))
+        elif token is not None and re.match(r"[A-Za-z_]", token):
+            node = ("pin", token)
+        else:
+            raise ValueError(f"unexpected {token} in {text}")
+        while peek() == "'":
+            take()
+            node = ("not", node)
+        return node
+
+    def exclusive():
+        node = primary()
+        while peek() == "^":
+            take()
+            node = ("xor", node, primary())
+        return node
+
+    def both():
+        node = exclusive()
+        while peek() in ("*", "&") or opens(peek()):
+            if peek() in ("*", "&"):
+                take()
+            node = ("and", node, exclusive())
+        return node
+
+    def either():
+        node = both()
+        while peek() in ("+", "|"):
+            take()
+            node = ("or", node, both())
+        return node
+
+    tree = either()
+    if peek() is not None:
+        raise ValueError(f"unexpected {peek()} in {text}")
+    return tree
+
+
+def evaluate(node, values):
+    """Evaluate a function tree in three-valued logic, None standing for unknown."""
+    kind = node[0]
+    if kind == "pin":
+        return values.get(node[1])
+    if kind == "constant":
+        return node[1]
+    if kind == "not":
+        value = evaluate(node[1], values)
+        return None if value is None else 1 - value
+    left = evaluate(node[1], values)
+    right = evaluate(node[2], values)
+    if kind == "and":
+        return 0 if 0 in (left, right) else (1 if left == right == 1 else None)
+    if kind == "or":
+        return 1 if 1 in (left, right) else (0 if left == right == 0 else None)
+    return None if None in (left, right) else left ^ right
+
+
+def cell_function(master):
+    """Return the function tree of each output of a combinational cell, or None for a
+    register, latch, clock gate or macro."""
+    if master.isBlock():
+        return None
+    pins = {term.getName(): term.getIoType() for term in master.getMTerms()
+            if term.getSigType() not in ("POWER", "GROUND")}
+    trees = {}
+    for pin in [name for name, direction in pins.items() if direction == "OUTPUT"]:
+        # evalTclString returns a Tcl error as text, so look the pin up first
+        query = f"get_lib_pins -quiet {{*/{master.getName()}/{pin}}}"
+        if design.evalTclString(f"llength [{query}]") in ("", "0"):
+            sys.exit(f"scan: no Liberty pin {master.getName()}/{pin}")
+        text = design.evalTclString(f"[lindex [{query}] 0] function")
+        if not text:
+            return None
+        try:
+            tree = parse_function(text)
+        except ValueError as error:
+            sys.exit(f"scan: {master.getName()}/{pin}: {error}")
+        names = set(re.findall(r"[A-Za-z_]\w*", text))
+        if any(pins.get(name) != "INPUT" for name in names):
+            return None
+        trees[pin] = tree
+    return trees
+
+
+def read_netlist():
+    """Collect every cell's master and pin nets, every net's driver and the function of
+    every combinational master."""
+    functions = {}
+    cells = {}
+    drivers = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getName() not in functions:
+            functions[master.getName()] = cell_function(master)
+        pins = {}
+        for term in inst.getITerms():
+            net = term.getNet()
+            if net is None or not (term.isInputSignal() or term.isOutputSignal()):
+                continue
+            pins[term.getMTerm().getName()] = net.getId()
+            if term.isOutputSignal():
+                drivers[net.getId()] = (inst.getId(), term.getMTerm().getName())
+        cells[inst.getId()] = (inst, master.getName(), pins)
+    for bterm in block.getBTerms():
+        if bterm.getIoType() == "INPUT" and bterm.getNet() is not None:
+            drivers[bterm.getNet().getId()] = (None, bterm.getName())
+    return functions, cells, drivers
+
+
+def net_values(functions, cells, drivers, port_values, held):
+    """Return a function that gives a net's value, with the given ports and register
+    outputs fixed and every other register, macro and port unknown."""
+    memo = {}
+    visiting = set()
+
+    def value(net_id):
+        stack = [net_id]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            source = drivers.get(current)
+            if source is None or source[0] is None:
+                memo[current] = port_values.get(source[1]) if source else None
+                stack.pop()
+                continue
+            cell_id, pin = source
+            _, master, pins = cells[cell_id]
+            trees = functions[master]
+            if trees is None or pin not in trees:
+                memo[current] = held.get((cell_id, pin))
+                stack.pop()
+                continue
+
+            # Evaluate the inputs first; a combinational loop reads as unknown
+            pending = [net for name, net in pins.items()
+                       if name not in trees and net not in memo and net not in visiting]
+            if pending:
+                visiting.add(current)
+                stack += pending
+                continue
+            inputs = {name: memo.get(net) for name, net in pins.items() if name not in trees}
+            memo[current] = evaluate(trees[pin], inputs)
+            visiting.discard(current)
+            stack.pop()
+        return memo[net_id]
+
+    return value
+
+
+def known_after_reset():
+    """Find the flops that the resets clear at their first clock edge in functional mode,
+    and that stay known once the resets are released while the ports carry known values.
+
+    A flop stays known when its D input and the enables of the clock gates above it
+    depend only on ports and on flops that stay known."""
+    print("scan: finding the flops that the resets clear")
+    functions, cells, drivers = read_netlist()
+    asserted = dict.fromkeys(reset_ports, 0) | {"scan_en": 0}
+    released = dict.fromkeys(reset_ports, 1) | {"scan_en": 0}
+
+    # The reset synchronizers take the resets asynchronously, and hold the opposite
+    # level once the resets are released
+    by_ports = net_values(functions, cells, drivers, asserted, {})
+    held = {}
+    asynchronous = set()
+    for cell_id, (_, master, pins) in cells.items():
+        if functions[master] is None and ("RESETN" in pins or "SETN" in pins):
+            asynchronous.add(cell_id)
+            if by_ports(pins.get("RESETN")) == 0:
+                held[(cell_id, "QN")] = 1
+            elif by_ports(pins.get("SETN")) == 0:
+                held[(cell_id, "QN")] = 0
+    during = net_values(functions, cells, drivers, asserted, held)
+    after = net_values(functions, cells, drivers, released,
+                       {key: 1 - value for key, value in held.items()})
+
+    def clock_gates(pins):
+        net = pins.get("CLK")
+        gates = []
+        for _ in range(64):
+            source = drivers.get(net)
+            if source is None:
+                return None
+            if source[0] is None:
+                return gates
+            gate_pins = cells[source[0]][2]
+            master = cells[source[0]][1]
+            if master.startswith("ICG"):
+                gates.append(gate_pins)
+                net = gate_pins.get("CLK")
+            elif re.match(r"(BUF|HB|INV)", master):
+                net = gate_pins.get("A")
+            else:
+                return None
+        return None
+
+    # Registers that the first clock edge in reset sets to a constant
+    cleared = set()
+    roots = {}
+    registers = 0
+    for cell_id, (_, master, pins) in cells.items():
+        if functions[master] is not None or "D" not in pins or "CLK" not in pins or cell_id in asynchronous:
+            continue
+        registers += 1
+        gates = clock_gates(pins)
+        if gates is None:
+            continue
+        roots[cell_id] = [pins["D"]] + [net for gate in gates for net in (gate.get("ENA"), gate.get("SE"))]
+        if "SE" in pins:
+            roots[cell_id].append(pins["SE"])
+        enabled = all(during(gate.get("ENA")) == 1 or during(gate.get("SE")) == 1 for gate in gates)
+        if enabled and during(pins["D"]) is not None and ("SE" not in pins or during(pins["SE"]) == 0):
+            cleared.add(cell_id)
+
+    def unknown_source(nets, known):
+        stack = [net for net in nets if net is not None]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen or after(net) is not None:
+                continue
+            seen.add(net)
+            source = drivers.get(net)
+            if source is None:
+                return net
+            if source[0] is None:
+                continue
+            _, master, pins = cells[source[0]]
+            trees = functions[master]
+            if trees is not None and source[1] in trees:
+                stack += [input_net for name, input_net in pins.items() if name not in trees]
+            elif source[0] not in known:
+                return source[0]
+        return None
+
+    # Drop the flops that an unknown register, macro or undriven net reaches after reset
+    known = set(cleared)
+    rounds = 0
+    changed = True
+    while changed:
+        changed = False
+        rounds += 1
+        for cell_id in sorted(known):
+            if unknown_source(roots[cell_id], known) is not None:
+                known.discard(cell_id)
+                changed = True
+    print(f"scan: {len(cleared)} of {registers} registers cleared by the resets, "
+          f"{len(known)} stay known after them ({rounds} rounds)")
+    return ({cells[cell_id][0].getName() for cell_id in cleared},
+            {cells[cell_id][0].getName() for cell_id in known})
+
+
+def leaf(flop):
+    """Name the buffer or clock gate that drives a flop's clock pin."""
+    net = flop.findITerm("CLK").getNet()
+    source = driver(net) if net is not None else None
+    if source is None:
+        return net.getName() if net is not None else ""
+    return source.getInst().getName()
+
+
+def chain_figures(index, chain):
+    """Count a chain's leaves and leaf changes, and estimate its scan wire in um."""
+    leaves = [leaf(flop) for flop in chain]
+    changes = sum(1 for left, right in zip(leaves, leaves[1:]) if left != right)
+    points = [port_center(f"scan_in[{index}]")] + [center(flop) for flop in chain]
+    points.append(port_center(f"scan_out[{index}]"))
+    wire = sum(abs(b[0] - a[0]) + abs(b[1] - a[1]) for a, b in zip(points, points[1:]))
+    return len(set(leaves)), changes, wire
+
+
+def chain_faults(chains, cleared):
+    """Check each chain's clock and its last flop."""
+    faults = []
+    for index, chain in enumerate(chains):
+        if not chain:
+            faults.append(f"chain {index} is empty")
+            continue
+        strays = [flop.getName() for flop in chain if clock_port(flop) != chain_clocks[index]]
+        if strays:
+            faults.append(f"chain {index} reaches {strays[0]} off {chain_clocks[index]}")
+        last = chain[-1]
+        if is_first_stage(last):
+            faults.append(f"chain {index} ends on the synchronizer first stage {last.getName()}")
+        elif last.getName() not in cleared:
+            faults.append(f"chain {index} ends on {last.getName()}, which the resets do not clear")
+    return faults
+
+
+def end_kind(flop, cleared, known):
+    if is_first_stage(flop):
+        return "a synchronizer first stage"
+    if flop.getName() in known:
+        return "cleared by the resets and known after them"
+    return "cleared by the resets" if flop.getName() in cleared else "not cleared by the resets"
+
+
+# Record and check the chains of a finished database
 if trace_only:
-    write_chains()
+    records = write_chains()
+    cleared, known = known_after_reset()
+    chains = [[block.findInst(flop["instance"]) for flop in record["flops"]] for record in records]
+    for index, chain in enumerate(chains):
+        print(f"scan: chain {index} ends on {chain[-1].getName()}, {end_kind(chain[-1], cleared, known)}")
+    faults = chain_faults(chains, cleared)
+    for fault in faults:
+        print(f"scan: FAIL {fault}")
+    if faults:
+        sys.exit(f"scan: {len(faults)} chain rules broken")
+    print("scan: every chain stays on its clock and ends on a flop that the resets clear")
+    sys.exit(0)
+
+
+def mean_point(flops):
+    points = [center(flop) for flop in flops]
+    return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def shorten(points, start, end):
+    """Reverse stretches of a path from start through points to end while that
+    shortens it, and return the new order of the points."""
+    order = list(range(len(points)))
+    improved = True
+    while improved:
+        improved = False
+        for first in range(len(order) - 1):
+            for last in range(first + 1, len(order)):
+                before = points[order[first - 1]] if first else start
+                after = points[order[last + 1]] if last + 1 < len(order) else end
+                old = distance(before, points[order[first]]) + distance(points[order[last]], after)
+                new = distance(before, points[order[last]]) + distance(points[order[first]], after)
+                if new < old - 1e-6:
+                    order[first:last + 1] = order[first:last + 1][::-1]
+                    improved = True
+    return order
+
+
+def plan_chain(index, flops, cleared, known):
+    """Order a chain leaf by leaf, out from the ports and back, and end it on a flop
+    that the resets clear, by preference one that stays known after them."""
+    members = defaultdict(list)
+    for flop in flops:
+        members[leaf(flop)].append(flop)
+    runs = [(name, group, mean_point(group)) for name, group in sorted(members.items())]
+
+    def run_place(run):
+        return run[2]
+
+    first, second = split(runs, 2, lambda run: angle(run, run_place))
+    order = serpentine(first, True, run_place) + serpentine(second, False, run_place)
+
+    # Take the last leaf that holds a suitable end flop to the end of the chain
+    end = port_center(f"scan_out[{index}]")
+    candidates = []
+    for suitable in (known, cleared):
+        for position in range(len(order) - 1, -1, -1):
+            candidates = [flop for flop in order[position][1]
+                          if flop.getName() in suitable and not is_first_stage(flop)]
+            if candidates:
+                break
+        if candidates:
+            break
+    if not candidates:
+        sys.exit(f"scan: chain {index} holds no flop that the resets clear")
+    final = order.pop(position)
+    last = min(candidates, key=lambda flop: distance(center(flop), end))
+
+    # Shorten the path over the other leaves
+    steps = shorten([run[2] for run in order], port_center(f"scan_in[{index}]"), final[2])
+    order = [order[step] for step in steps] + [final]
+
+    # Visit each leaf's flops nearest first from where the chain enters it, then
+    # shorten that path towards the next leaf
+    chain = []
+    here = port_center(f"scan_in[{index}]")
+    for number, (_, group, _) in enumerate(order):
+        target = order[number + 1][2] if number + 1 < len(order) else center(last)
+        entry = here
+        remaining = [flop for flop in group if flop.getName() != last.getName()]
+        visits = []
+        while remaining:
+            nearest = min(remaining, key=lambda flop: distance(center(flop), here))
+            remaining.remove(nearest)
+            visits.append(nearest)
+            here = center(nearest)
+        steps = shorten([center(flop) for flop in visits], entry, target)
+        chain += [visits[step] for step in steps]
+        if chain:
+            here = center(chain[-1])
+    chain.append(last)
+    return chain
+
+
+def scan_input_net(index):
+    """Find the net that the buffer at scan_in[index] drives."""
+    port_net = block.findBTerm(f"scan_in[{index}]").getNet()
+    buffers = [term.getInst() for term in port_net.getITerms()
+               if term.isInputSignal() and is_buffer(term.getInst().getMaster())]
+    if len(buffers) != 1:
+        sys.exit(f"scan: scan_in[{index}] drives {len(buffers)} buffers, not one")
+    net = buffers[0].findITerm("Y").getNet()
+    if net is None:
+        sys.exit(f"scan: the buffer at scan_in[{index}] drives nothing")
+    return net
+
+
+def remove_dangling(name):
+    """Remove a net left without loads, with the buffers and inverters that fed only it.
+    Flop outputs and the buffers at the scan_in ports stay. Returns the cells removed."""
+    removed = 0
+    net = block.findNet(name)
+    while net is not None and not net.getBTerms() and not any(term.isInputSignal() for term in net.getITerms()):
+        source = driver(net)
+        if source is None:
+            odb.dbNet.destroy(net)
+            break
+        cell = source.getInst()
+        if not (is_buffer(cell.getMaster()) or is_inverter(cell.getMaster())):
+            break
+        upstream = next(term for term in cell.getITerms() if term.isInputSignal()).getNet()
+        if upstream is None or upstream.getBTerms():
+            break
+        odb.dbInst.destroy(cell)
+        odb.dbNet.destroy(net)
+        removed += 1
+        net = upstream
+    return removed
+
+
+def reorder_chains():
+    # Trace the chains as the placement stage stitched them
+    old_chains = [[flop for flop, _ in trace(index)[0]] for index in range(chain_count)]
+    scan_flops = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF"))
+    if scan_flops != sum(len(chain) for chain in old_chains):
+        sys.exit(f"scan: {scan_flops} scan flops, but {sum(len(chain) for chain in old_chains)} on the chains")
+    cleared, known = known_after_reset()
+    for fault in chain_faults(old_chains, cleared):
+        print(f"scan: as found, {fault}")
+    before = [chain_figures(index, chain) for index, chain in enumerate(old_chains)]
+
+    # Split the core flops into sectors around the ports, a leaf at a time, so that
+    # only the leaves on a sector's border are shared
+    core = [flop for chain in old_chains[:core_chains] for flop in chain]
+    leaves = {flop.getName(): leaf(flop) for flop in core}
+    groups = defaultdict(list)
+    for flop in core:
+        groups[leaves[flop.getName()]].append(flop)
+    leaf_angles = {name: angle(group, mean_point) for name, group in groups.items()}
+    sectors = split(core, core_chains,
+                    lambda flop: (leaf_angles[leaves[flop.getName()]], leaves[flop.getName()], angle(flop)))
+    chains = [plan_chain(index, sector, cleared, known) for index, sector in enumerate(sectors)]
+    chains += [plan_chain(index, old_chains[index], cleared, known) for index in range(core_chains, chain_count)]
+    faults = chain_faults(chains, cleared)
+    if faults:
+        sys.exit(f"scan: planned {faults[0]}")
+
+    # Take the old chains apart and remove what fed only their scan inputs
+    loose = set()
+    for chain in old_chains:
+        for flop in chain:
+            term = flop.findITerm("SI")
+            loose.add(term.getNet().getName())
+            term.disconnect()
+    outputs = [output_driver(index) for index in range(chain_count)]
+    for term in outputs:
+        loose.add(term.getNet().getName())
+        term.disconnect()
+    removed = sum(remove_dangling(name) for name in sorted(loose))
+    print(f"scan: old chains taken apart, {removed} buffers and inverters removed")
+
+    # Stitch: scan_in, SI, QN, ..., QN, scan_out
+    for index, chain in enumerate(chains):
+        net = scan_input_net(index)
+        for flop in chain:
+            flop.findITerm("SI").connect(net)
+            name = f"scan_stage_{index}_{flop.getId()}"
+            net = flop.findITerm("QN").getNet()
+            if net is None:
+                net = odb.dbNet.create(block, name)
+                flop.findITerm("QN").connect(net)
+            elif net.getName().startswith("scan_stage_") and net.getName() != name:
+                net.rename(name)
+        outputs[index].connect(net)
+
+    # Check the chains as built, and record them for the flush simulation
+    records = write_chains()
+    for index, (record, chain) in enumerate(zip(records, chains)):
+        if [flop["instance"] for flop in record["flops"]] != [flop.getName() for flop in chain]:
+            sys.exit(f"scan: chain {index} as traced differs from the chain as planned")
+    faults = chain_faults([[block.findInst(flop["instance"]) for flop in record["flops"]] for record in records],
+                          cleared)
+    for fault in faults:
+        print(f"scan: FAIL {fault}")
+    if faults:
+        sys.exit(f"scan: {len(faults)} chain rules broken")
+
+    print(f"scan: {'chain':>5} {'clock':<9} {'length':>13} {'leaves':>11} {'leaf changes':>13} {'wire um':>15}")
+    for index, chain in enumerate(chains):
+        leaves_before, changes_before, wire_before = before[index]
+        leaves_after, changes_after, wire_after = chain_figures(index, chain)
+        print(f"scan: {index:>5} {chain_clocks[index]:<9} {len(old_chains[index]):>6} {len(chain):>6} "
+              f"{leaves_before:>5} {leaves_after:>5} {changes_before:>6} {changes_after:>6} "
+              f"{wire_before:>7.0f} {wire_after:>7.0f}")
+        end = port_center(f"scan_out[{index}]")
+        print(f"scan: chain {index} ends on {chain[-1].getName()}, {end_kind(chain[-1], cleared, known)}, "
+              f"{abs(center(chain[-1])[0] - end[0]) + abs(center(chain[-1])[1] - end[1]):.0f} um from scan_out")
+
+    # Hold the built clock tree while the new scan nets are repaired
+    clock_nets = {}
+    for inst in block.getInsts():
+        term = inst.findITerm("CLK") or inst.findITerm("clk")
+        net = term.getNet() if term is not None else None
+        while net is not None and net.getId() not in clock_nets and not net.getBTerms():
+            clock_nets[net.getId()] = net
+            source = driver(net)
+            if source is None:
+                break
+            cell = source.getInst()
+            inputs = [term for term in cell.getITerms()
+                      if term.isInputSignal() and term.getMTerm().getName() in ("A", "CLK")]
+            net = inputs[0].getNet() if inputs else None
+        if net is not None and net.getBTerms():
+            clock_nets[net.getId()] = net
+    held = [net for net in clock_nets.values() if not net.isDoNotTouch()]
+    for net in held:
+        net.setDoNotTouch(True)
+    print(f"scan: {len(held)} clock nets held")
+    design.evalTclString(f"""
+read_sdc {flow_dir}/flow.sdc
+source {flow_dir}/rc.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \\
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+""")
+    for net in held:
+        net.setDoNotTouch(False)
+    design.evalTclString("""
+detailed_placement
+check_placement -verbose
+global_connect
+""")
+    design.writeDb(target_db)
+    print(f"scan: wrote {target_db}")
+
+
+if reorder:
+    reorder_chains()
     sys.exit(0)
 
 # Sort the scan flops by clock
@@ -173,41 +807,6 @@ for inst in block.getInsts():
 if others:
     sys.exit(f"scan: {len(others)} scan flops on no chain clock, first {others[0]}")
 print("scan: " + ", ".join(f"{len(flops[clock])} on {clock}" for clock in flops))
-
-# All scan ports sit together on the north edge, so every chain starts and
-# ends there: split the flops into sectors around the ports, then run out
-# along one half of each sector and back along the other.
-ports = [port_center(f"scan_in[{index}]") for index in range(chain_count)]
-ports += [port_center(f"scan_out[{index}]") for index in range(chain_count)]
-origin = (sum(x for x, _ in ports) / len(ports), sum(y for _, y in ports) / len(ports))
-
-
-def angle(inst):
-    x, y = center(inst)
-    return math.atan2(y - origin[1], x - origin[0]) % (2 * math.pi)
-
-
-def radius(inst):
-    x, y = center(inst)
-    return math.hypot(x - origin[0], y - origin[1])
-
-
-def split(items, parts, key):
-    items = sorted(items, key=key)
-    bounds = [round(len(items) * part / parts) for part in range(parts + 1)]
-    return [items[bounds[part]:bounds[part + 1]] for part in range(parts)]
-
-
-def serpentine(items, outward):
-    """Order items band by band in radius, alternating the angular direction."""
-    bands = max(1, round(math.sqrt(len(items) / 2)))
-    rings = split(items, bands, radius)
-    order = []
-    for number, ring in enumerate(rings):
-        ring = sorted(ring, key=angle, reverse=number % 2 == 1)
-        order += ring
-    return order if outward else order[::-1]
-
 
 def route(sector):
     first, second = split(sector, 2, angle)
@@ -230,6 +829,7 @@ for index, chain in enumerate(chains):
         sys.exit(f"scan: chain {index} ends on {chain[-1].getName()}")
 
 # Buffer each scan input at its pin
+input_buffer_master = env["SCAN_INPUT_BUFFER"]
 buffer_master = db.findMaster(input_buffer_master)
 if buffer_master is None:
     sys.exit(f"scan: no cell {input_buffer_master}")
@@ -246,18 +846,6 @@ def buffered_input(index):
     buffer.setLocation(int(x * dbu) - width // 2, block.getCoreArea().yMax() - buffer_master.getHeight())
     buffer.setPlacementStatus("PLACED")
     return net
-
-
-# Find each scan output's tie and its pass buffer
-def output_driver(index):
-    net = block.findBTerm(f"scan_out[{index}]").getNet()
-    source = driver(net)
-    if source is None:
-        sys.exit(f"scan: scan_out[{index}] has no driver")
-    cell = source.getInst()
-    if not is_buffer(cell.getMaster()):
-        sys.exit(f"scan: scan_out[{index}] is driven by {cell.getMaster().getName()}, not a buffer")
-    return cell.findITerm("A")
 
 
 # Stitch: scan_in, SI, QN, ..., QN, scan_out

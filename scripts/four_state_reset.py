@@ -90,11 +90,6 @@ for setting in args.reset_ns:
 if args.check_from_ns is not None:
     plusargs.append(f"+check_from_ns={args.check_from_ns}")
 
-# Leave scan_out unjudged in a netlist, where it carries the last flop of each chain and
-# that flop need not have a reset
-if args.netlist:
-    plusargs.append("+scan_chains")
-
 name = args.name or ("netlist" if args.netlist else "rtl")
 work = ROOT / args.work
 out = work / name

@@ -58,8 +58,30 @@ scheme = "reset"
 from = ["core_rst_n", "mi_rst_n", "presetn"]
 reason = "asynchronous resets, released through a reset synchronizer in every domain they reach"
 
+# The lane cluster's leaf is fed ahead of the mean so that fwd_clk reaches
+# its pin within 420 ps; the lanes are timed against fwd_clk at the pin
+[[timing.offset]]
+name = ["u_lane_tx.lane_data*", "u_lane_tx.lane_frame*", "u_lane_tx.fwd_clk*"]
+reason = "registers clocked apart for pin timing: the three lane launch flops and the fwd_clk divider share one leaf that the clock tree feeds ahead of the mean arrival, so that fwd_clk reaches its pin within 420 ps; the lanes are timed against fwd_clk at the pin"
+
 # Memories: 3 mW at an access every cycle, scaled by the mean access rate of
 # the workload run (0.0074, scripts/macro_activity.py); an estimate, since the
 # macro's Liberty carries no power
 [power]
 macro_mw.fakeram7_2048x39 = 0.022
+
+# Hand-off views: the committed copies against the ones that make views builds
+[vars]
+handoff = "build/fujara_sfn/handoff"
+
+[[rebuilt]]
+committed = "handoff/fujara_sfn.lef"
+built = "$handoff/fujara_sfn.lef"
+
+[[rebuilt]]
+committed = "handoff/fujara_sfn_*.lib"
+built = "$handoff/fujara_sfn_*.lib"
+
+[[rebuilt]]
+committed = "handoff/fujara_sfn_*.sdc"
+built = "$handoff/fujara_sfn_*.sdc"

@@ -484,6 +484,8 @@ module fujara_sfn_tb;
   int latency_max = -1;
   int latency_count = 0;
   bit residual_bins [80];
+  int ch_latency_seen [NUM_CHANNELS];
+  int ch_latency_last [NUM_CHANNELS];
 
   // ---------------------------------------------------------------------------------
   // time base model
@@ -829,6 +831,8 @@ module fujara_sfn_tb;
       drive_trailing[c] = 0;
       ch_last_residual_bin[c] = -1;
       ch_last_match_idx[c] = -1;
+      ch_latency_seen[c] = 0;
+      ch_latency_last[c] = -1;
     end
     for (int k = 0; k < 8; k++) begin
       frame_flags_seen[k] = 0;
@@ -1885,6 +1889,8 @@ module fujara_sfn_tb;
       latency = int'(start - ch_latency_pending[c]);
       ch_latency_pending[c] = -1;
       latency_count++;
+      ch_latency_seen[c]++;
+      ch_latency_last[c] = latency;
       if (latency < latency_min) latency_min = latency;
       if (latency > latency_max) latency_max = latency;
       if (latency != LATENCY) fail($sformatf("channel %0d emission latency %0d cycles", c, latency));
@@ -2678,40 +2684,46 @@ module fujara_sfn_tb;
   bit mode_hit [4][7];
   int full_symbols_done = 0;
 
+  // Match one superframe of channel c with the mode, offset and residual bin of tr. Only
+  // offset kind 0 lets the offset move to make the target exact.
+  task automatic latency_trial(int c, int idx, trial_t tr);
+    int n;
+    int g;
+    int previous;
+    int emitted;
+    longint m;
+    longint r256;
+    logic [95:0] actual;
+    n = 1024 << tr.fft;
+    g = guard_length(n, tr.guard);
+    configure_channel(c, tr.fft, tr.guard, 2, 1, tr.offset);
+    wait_cycles(CONFIG_SETTLE);
+    add_job(c, idx, n, 2, -1);
+    wait_written(c, idx, 8 * n + 20000);
+    m = next_test(c, abs_cycle + CONFIG_SETTLE + RECORD_SETTLE + 700);
+    r256 = (tr.bin == 0) ? 2 : (tr.bin == 79) ? 79 * 256 + 252 : tr.bin * 256 + 128;
+    previous = ch_matches[c];
+    aim_target(c, idx, m, r256, tr.offset, tr.offset_kind == 0, actual);
+    wait_match(c, previous, m - abs_cycle + 400, "latency trial");
+    if (ch_last_match[c] != m) fail($sformatf("channel %0d matched at %0d, aimed at %0d", c, rel(ch_last_match[c]), rel(m)));
+    else mode_hit[tr.fft][tr.guard] = 1;
+    emitted = ch_emitted[c];
+    if (tr.full) begin
+      wait_emitted(c, emitted + n + g + 3, 130 * (n + g) + 2000);
+      full_symbols_done++;
+    end else wait_cycles(700);
+  endtask
+
   task automatic latency_channel(int c);
     int idx;
     idx = 0;
     foreach (trials[c][t]) begin
       trial_t tr;
-      int n;
-      int g;
-      int previous;
-      int emitted;
-      longint m;
-      longint r256;
-      logic [95:0] actual;
       tr = trials[c][t];
-      n = 1024 << tr.fft;
-      g = guard_length(n, tr.guard);
       idx = (idx + 1) % 16;
-      configure_channel(c, tr.fft, tr.guard, 2, 1, tr.offset);
-      wait_cycles(CONFIG_SETTLE);
-      add_job(c, idx, n, 2, -1);
-      wait_written(c, idx, 8 * n + 20000);
-      m = next_test(c, abs_cycle + CONFIG_SETTLE + RECORD_SETTLE + 700);
-      r256 = (tr.bin == 0) ? 2 : (tr.bin == 79) ? 79 * 256 + 252 : tr.bin * 256 + 128;
-      previous = ch_matches[c];
-      aim_target(c, idx, m, r256, tr.offset, tr.offset_kind == 0, actual);
-      wait_match(c, previous, m - abs_cycle + 400, "latency trial");
-      if (ch_last_match[c] != m) fail($sformatf("channel %0d matched at %0d, aimed at %0d", c, rel(ch_last_match[c]), rel(m)));
-      else mode_hit[tr.fft][tr.guard] = 1;
-      emitted = ch_emitted[c];
-      if (tr.full) begin
-        wait_emitted(c, emitted + n + g + 3, 130 * (n + g) + 2000);
-        full_symbols_done++;
-      end else wait_cycles(700);
+      latency_trial(c, idx, tr);
       note($sformatf("latency: channel %0d trial %0d done (%0dK, guard code %0d, bin %0d, offset 0x%08h%s)",
-                     c, t, n / 1024, tr.guard, ch_last_residual_bin[c], reg_offset[c], tr.full ? ", full symbol" : ""));
+                     c, t, 1 << tr.fft, tr.guard, ch_last_residual_bin[c], reg_offset[c], tr.full ? ", full symbol" : ""));
       disable_and_enable(c);
     end
     threads_done++;
@@ -2815,6 +2827,131 @@ module fujara_sfn_tb;
     if (missing > 0) fail($sformatf("%0d of 28 modes were not matched", missing));
     else note($sformatf("latency: every FFT size and guard fraction matched, %0d symbols emitted in full", full_symbols_done));
     check_counters("end of latency");
+  endtask
+
+  // ---------------------------------------------------------------------------------
+  // latency sweep
+
+  string sweep_ffts = "0123";
+  string sweep_guards = "0123456";
+  int sweep_matches = 2;
+  logic [31:0] sweep_offsets [3] = '{32'h8000_0000, 32'h0000_0000, 32'h7FFF_FFFF};
+
+  function automatic string guard_name(int code);
+    case (code)
+      0: return "1/128";
+      1: return "1/32";
+      2: return "1/16";
+      3: return "19/256";
+      4: return "1/8";
+      5: return "19/128";
+      default: return "1/4";
+    endcase
+  endfunction
+
+  // Digits of a plusarg list, each below limit
+  function automatic bit digits_valid(string list, int limit);
+    if (list.len() == 0) return 0;
+    for (int k = 0; k < list.len(); k++) begin
+      if (list[k] < "0" || list[k] >= 8'("0" + limit)) return 0;
+    end
+    return 1;
+  endfunction
+
+  // Keep each channel's residual list in its own element, because the simulator shares an
+  // automatic string between the forked calls of a task (Verilator 5.046).
+  string sweep_residuals [NUM_CHANNELS];
+
+  task automatic sweep_channel(int c);
+    trial_t tr;
+    int idx;
+    int matched;
+    int measured;
+    int lowest;
+    int highest;
+    int previous_matches;
+    int previous_seen;
+    idx = 0;
+    for (int f = 0; f < sweep_ffts.len(); f++) begin
+      for (int g = 0; g < sweep_guards.len(); g++) begin
+        for (int o = 0; o < 3; o++) begin
+          tr.fft = sweep_ffts[f] - "0";
+          tr.guard = sweep_guards[g] - "0";
+          tr.offset = sweep_offsets[o];
+          tr.offset_kind = 1 + o;
+          tr.full = 0;
+          matched = 0;
+          measured = 0;
+          lowest = 1000000;
+          highest = -1;
+          sweep_residuals[c] = "";
+          for (int k = 0; k < sweep_matches; k++) begin
+            tr.bin = (sweep_matches == 1) ? 40 : k * 79 / (sweep_matches - 1);
+            previous_matches = ch_matches[c];
+            previous_seen = ch_latency_seen[c];
+            idx = (idx + 1) % 16;
+            latency_trial(c, idx, tr);
+            if (ch_matches[c] == previous_matches + 1) begin
+              matched++;
+              if (sweep_residuals[c].len() > 0) sweep_residuals[c] = {sweep_residuals[c], ","};
+              sweep_residuals[c] = {sweep_residuals[c], $sformatf("%0d", ch_last_residual_bin[c])};
+            end
+            if (ch_latency_seen[c] == previous_seen + 1) begin
+              measured++;
+              if (ch_latency_last[c] < lowest) lowest = ch_latency_last[c];
+              if (ch_latency_last[c] > highest) highest = ch_latency_last[c];
+            end
+            disable_and_enable(c);
+          end
+
+          // One line for each case, read by scripts/latency_table.py
+          if (measured > 0)
+            $display("LATENCY channel %0d fft %0dK guard %s offset 0x%08h matches %0d measured %0d min %0d max %0d bins %s",
+                     c, 1 << tr.fft, guard_name(tr.guard), tr.offset, matched, measured, lowest, highest, sweep_residuals[c]);
+          else
+            $display("LATENCY channel %0d fft %0dK guard %s offset 0x%08h matches %0d measured 0 min - max - bins -",
+                     c, 1 << tr.fft, guard_name(tr.guard), tr.offset, matched);
+          if (matched != sweep_matches || measured != sweep_matches)
+            fail($sformatf("channel %0d: %0d matches and %0d latencies of %0d in a sweep case", c, matched, measured, sweep_matches));
+        end
+      end
+    end
+    threads_done++;
+  endtask
+
+  task automatic run_latency_sweep();
+    longint span_cycles;
+    void'($value$plusargs("sweep_ffts=%s", sweep_ffts));
+    void'($value$plusargs("sweep_guards=%s", sweep_guards));
+    void'($value$plusargs("sweep_matches=%d", sweep_matches));
+    if (!digits_valid(sweep_ffts, 4) || !digits_valid(sweep_guards, 7) || sweep_matches < 1) begin
+      fail($sformatf("bad sweep: FFT codes '%s', guard codes '%s', %0d matches", sweep_ffts, sweep_guards, sweep_matches));
+      return;
+    end
+
+    // Allow each match four channels' worth of symbol writing and the fixed waits
+    span_cycles = 60000;
+    for (int f = 0; f < sweep_ffts.len(); f++)
+      span_cycles += longint'(sweep_guards.len() * 3 * sweep_matches) * (4 * (1024 << (sweep_ffts[f] - "0")) + 6000);
+    watchdog_cycles = span_cycles;
+    start_up();
+    note($sformatf("latency sweep: FFT codes %s, guard codes %s, offsets 0x80000000, 0 and 0x7FFFFFFF, %0d matches a case, every channel",
+                   sweep_ffts, sweep_guards, sweep_matches));
+    configure_time(20000, 2);
+    want_enable = 4'hF;
+    request_load(100);
+    wait_cycles(CONFIG_SETTLE + 50);
+    pps_periodic(now_rel() + 100, 20000, int'(span_cycles / 20000) + 2);
+    wait_rel(now_rel() + 20300);
+    if (!tb_valid) fail("time not valid after two PPS edges");
+    for (int c = 0; c < channel_count; c++) begin
+      automatic int cc = c;
+      fork
+        sweep_channel(cc);
+      join_none
+    end
+    while (threads_done < NUM_CHANNELS) wait_cycles(1000);
+    check_counters("end of latency sweep");
   endtask
 
   // ---------------------------------------------------------------------------------
@@ -3865,6 +4002,15 @@ module fujara_sfn_tb;
     if (test_name == "latency") begin
       run_known = 1;
       run_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(1ns);
+    if (test_name == "latency_sweep") begin
+      run_known = 1;
+      run_latency_sweep();
       finish_run();
     end
   end

@@ -99,7 +99,6 @@ module fujara_sfn_reset_tb;
   int p_reset_ns    = 40;
   int check_from_ns = 10;
   int run_ns        = 2000;
-  bit scan_chains   = 1'b0;
 
   // Assert the resets together and release each after its own length.
   // A length of 0 leaves that reset inactive from time 0.
@@ -110,7 +109,6 @@ module fujara_sfn_reset_tb;
     void'($value$plusargs("p_reset_ns=%d", p_reset_ns));
     void'($value$plusargs("check_from_ns=%d", check_from_ns));
     void'($value$plusargs("run_ns=%d", run_ns));
-    scan_chains = $test$plusargs("scan_chains");
     $display("four_state: resets core %0d ns, mi %0d ns, p %0d ns; checks from %0d ns; run %0d ns",
              core_reset_ns, mi_reset_ns, p_reset_ns, check_from_ns, run_ns);
     core_rst_n = (core_reset_ns == 0);
@@ -349,10 +347,6 @@ module fujara_sfn_reset_tb;
     for (int index = 0; index < CONTROLS; index++) begin
       if (unknown_count[index] == 0) begin
         $display("four_state: %-14s %8d %8d %12s %12s", control_name(index), nonzero_count[index], 0, "-", "-");
-      end else if (index == CONTROLS - 1 && scan_chains) begin
-        $display("four_state: %-14s %8d %8d %12.1f %12.1f  not judged, ends of the scan chains",
-                 control_name(index), nonzero_count[index], unknown_count[index], first_unknown[index],
-                 last_unknown[index]);
       end else begin
         $display("four_state: %-14s %8d %8d %12.1f %12.1f", control_name(index), nonzero_count[index],
                  unknown_count[index], first_unknown[index], last_unknown[index]);

@@ -51,7 +51,7 @@ figures come from the same run.
 | SLVT share | at most 35% of cells | 1.7% (1,880 of 110,957) | route-2, layout targets |
 | utilization | 52% | 52.6% with every tree, repair and hold buffer (sign-off utilisation_pct 52.615) | route-2 |
 | aspect | 1.6:1 | 1.555:1 core, 1.548:1 die (deviation, see the specification) | floorplan |
-| placed cells | about 50,000 (plan) | 110,957 without fill and taps, 14,014 um2 (miss, see open items) | route-2 |
+| placed cells | about 50,000 (requirements' estimate); about 94,000 (corrected plan in the specification's floorplan section) | 110,957 without fill and taps, 14,014 um2, from 83,457 synthesized (over the plan by its hold buffers, see open items) | route-2 |
 | global route overflow | none | 0 | route-2 |
 | DRC | no violation of a judged rule | 0 in the 378 windows sampled; 106,415 markers in 16 rules that stock blocks break too | route-2 |
 | LVS | pins on their nets | pass (pins traced; the kit has no LVS deck) | route-2 |
@@ -77,7 +77,8 @@ figures come from the same run.
   shift paths (20% of the cells), and detailed routing takes 2.2 hours and 41 GB, so
   the router must run alone on a 47 GB machine.
 - **Cell count.** 110,957 cells without fill and taps in the final layout (83,486 at
-  synthesis) against the plan's estimate of about 50,000. The largest excesses at
+  synthesis) against the requirements' estimate of about 50,000 and the corrected plan of
+  about 94,000, which assumes a clock tree within its skew limit. The largest excesses at
   synthesis are the Farrow (20,800 against 16,000), the rate loop (14,500 against
   4,500), the emission unit (13,000 against 3,000), the time base (10,200 against
   3,500) and the register block (8,700 against 3,500). NUM_CHANNELS stays 4: three
