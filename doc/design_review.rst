@@ -5,7 +5,10 @@ Fujara-SFN design review
 The specification was checked before design work by working concrete cases through it:
 ordinary operation, limits and errors, mode changes, and the budgets across boundaries
 and corners. Rows R1 to R12 are the faults found in that check, and rows S1 to S5 those
-found in a second check of the revised specification. Every fix is part of the
+found in a second check of the revised specification. Rows T1 to T9 are the faults that
+the first full layout pass (run route-2) showed in the clock, hold, lane and size plans,
+and in the deliverables' checks, each reworked in the specification's Clock tree,
+Floorplan and Verification sections. Every fix is part of the
 `Specification <specification.html>`__ and the `Interface <interface.html>`__.
 
 A blocking fault fails a requirement. A redesign fault would have cost a redesign if
@@ -167,3 +170,74 @@ it leaves out, is listed under Verification in the specification.
        both 1 at the same edge. A refused sample stays with the IFFT, which may keep it
        or present another channel.
      - ``ifft``
+   * - T1
+     - The stock tree builder gave each of the 83 clock gates a subtree and padded it with
+       up to eleven BUFx16f balancing buffers (about 230 ps). core_clk then reached its
+       flops at 466 ps with 148 ps of skew at SS (route-2), against 350 and 80 ps.
+     - Blocking
+     - A designed tree (flow/clock_tree.py): root buffer at the pin, a quad tree over
+       the strip, clock gates at the gate level with clones per region, branches from
+       six inverter chains, and an insertion budget by segment in the specification.
+     - Tree stage of route-3 (runs/route-3.rst); ``make layout-targets`` on the routed
+       layout
+   * - T2
+     - The tree's spread and a hold margin of 20 ps on every endpoint cost 22,731 hold
+       buffers in route-2, 20% of the cells, most on scan shift paths.
+     - Redesign
+     - Scan chains stitched again in clock leaf order after the tree, the HB delay cells
+       freed for hold repair, and a small general margin with a larger one only at the
+       memories' inputs, whose wires change most in detailed routing.
+     - Tree stage of route-3: 546 hold buffers
+   * - T3
+     - The tree stage fed the lane leaf 40 ps ahead of the mean to bring fwd_clk toward
+       420 ps, while the specification kept it at the mean; sign-off's port skew check
+       failed on the lane flops (73.9 ps at SS).
+     - Redesign
+     - The lane leaf is fed ahead on purpose and the three launch flops and the divider
+       are listed under [[timing.offset]] with that reason; the specification says so.
+     - Sign-off clocks check on the next whole run
+   * - T4
+     - x came out 47 ps at SS instead of the designed 24 ps, because the divider's
+       falling-edge latency adds 23 ps; the lane outputs missed hold at SS by 12.5 ps.
+     - Blocking
+     - An SLVT cluster with a BUFx2_L delay buffer: the data lead fwd_clk by 22.6 ps at
+       SS and 9.9 ps at FF at the tree stage, inside the window.
+     - ``make lane-report`` and the sign-off lane timing on the routed layout
+   * - T5
+     - The flow had no stage after detailed routing, so hold misses that routing opened
+       (memory inputs at FF, -18.9 ps) and the reset's removal at FF stayed in the layout.
+     - Blocking
+     - An ECO stage on the routed database (flow/eco.tcl): hold and slew repair on
+       extracted parasitics, delay cells at endpoints left over, and the changed nets
+       routed again. It is part of ``make signoff``.
+     - runs/route-3.rst
+   * - T6
+     - Chains 1 to 5 of route-2 ended on flops that no reset clears, so scan_out was
+       unknown after reset in functional mode, and the four-state check left scan_out
+       unjudged.
+     - Minor
+     - Every chain ends on a flop that the resets clear; the finish stage's trace
+       fails otherwise, and the four-state netlist check judges scan_out.
+     - ``scan_stitch.py --trace``, ``make four-state-netlist``
+   * - T7
+     - Detailed routing took 2.2 hours and 41 GB in route-2, so it had to run alone on
+       a 47 GB machine and a closure pass filled a session.
+     - Minor
+     - Fewer hold buffers (T2). Time and peak memory are recorded for each stage.
+     - runs/route-3.rst
+   * - T8
+     - The plan's size of about 50,000 cells left out the widths and pipelining that the
+       units need at 1.0 GHz; synthesis gives 83,457 cells.
+     - Minor
+     - The specification's Floorplan, Size gives the synthesized count per unit with its
+       reason and a corrected plan of about 94,000 placed cells.
+     - reports/synth_units.txt of each build
+   * - T9
+     - The hand-off views and the lane report could disagree: OpenSTA's model of the
+       block first gave fwd_clk arcs to itself and a negative core_clk latency.
+     - Redesign
+     - fwd_clk is left out of the model's constraints and given one arc from the
+       falling core_clk edge; scripts/check_lane_model.py compares the models' lane skew
+       with the lane report within 3 ps, and [[rebuilt]] compares committed views with
+       built ones.
+     - ``make views`` (route-2: 2.0 ps at SS, 0.2 ps at FF)

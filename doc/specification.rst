@@ -1112,22 +1112,133 @@ the bumps to the block's M9 pins.
 Clock tree
 ==========
 
-core_clk enters on the north edge over the central strip. A designed trunk runs down
-the strip from north to south. Branches run east and west along the north edge, along
-the middle channel and along the south edge. The edge branches feed the macros' clock
-pins, which lie at the outer ends of the pin channels. The middle-channel branch feeds
-the read capture and multiplexer flops at the inner ends. The macros hang on the same
-balanced tree as the flops, and the capture flops therefore see the macros' clock with
-the same insertion.
+Each clock gets a tree of the same design, built by ``flow/clock_tree.py`` after
+placement. core_clk's tree is the one with limits and is described here. mi_clk and pclk
+get the region tree alone, over their logic at the north of the strip.
 
-The three lane launch flops, the fwd_clk divider and the four output buffers form one
-LVT cluster at the south pins on one leaf of the tree. One fixed LVT buffer stands
-between the divider and fwd_clk's output buffer and makes the clock path longer than
-the data paths by a designed amount x (about 24 ps at SS and 14 ps at FF). The window
-for x is derived below. fwd_clk leaves about 140 ps after the divider's clock pin, so
-the tree must reach that pin within about 280 ps to keep fwd_clk within 420 ps. The
-rest of the tree is balanced to the same arrival, within the skew limit, and the lane
-leaf therefore sits at the mean arrival from which the port budgets count.
+Structure
+---------
+
+A BUFx24 root buffer stands at the core_clk pin. It drives the trunk and six chains. The
+trunk runs down the strip to the center of the strip's register region. The chains run
+down the strip and then along the north edge, the middle channel and the south edge to
+the outer pin channels, one each way, with an INVx13 inverter every 130 um. Each chain
+stage also drives a feed buffer, and the branches start at the feed buffers, which keeps
+their load off the chain.
+
+The region holds the strip's registers without the outer hundredth on each side, about
+153 x 187 um. It is cut into 4 x 4 leaf regions of about 38 x 47 um. A BUFx24 node at the
+region's center drives four nodes at the centers of its quadrants, and each of these
+drives the taps at the centers of its four leaf regions. Every path from the trunk to a
+tap passes the same cells over the same wire length.
+
+The tap of a leaf region drives the gate level. A gate-level cell is a clock gate, or a
+buffer in the place of one for flops that no gate serves. It drives at most four BUFx6f
+leaf buffers, and each leaf buffer drives at most 16 flops. Gated and ungated flops
+therefore both pass one gate-level cell and one leaf buffer. A clock gate whose flops lie
+in several leaf regions, or need more than four leaf buffers, is cloned, with the
+original's enable and scan enable, once for each region and group of four leaves. Each
+clone stands at the centroid of its flops. The 18 clock gates that sit behind another
+gate keep that order. Each of their groups gets a clone of both gates, fed from a tap of
+its own two levels up the tree, which makes up for the second gate.
+
+The sinks outside the region form 32 groups: the 24 memory clock pins in 12 facing pairs,
+which are driven by one BUFx24 at each pair's pins, the flops of the pin channels and the
+strip's edges by channel and height, and the lane cluster. Each group is fed from the
+nearest feed buffer by a branch with a repeater every 130 um.
+
+Balance
+-------
+
+The common arrival is the latest that any group reaches with every cell at its fastest.
+On placement estimates at SS it is set by the memory pairs in the south corners, 570 um
+of chain from the pin. Two pad buffers then delay the region's tree, and each earlier
+branch or gate-level cell gets pads of about 20 ps. Each gate-level cell and group buffer
+is stepped along a ladder of slower sizes and thresholds toward the common arrival, in
+eight rounds of timing on placement estimates. A cell that turns back on its ladder stops
+there. The lane cluster's branch aims 70 ps ahead of the common arrival and never delays
+it. ``reports/4_cts.tree.txt`` of the build gives each gate-level cell's sinks and
+arrivals, and runs/route-3.rst keeps that table and the tree's picture.
+
+Insertion budget
+----------------
+
+The tree stage's estimates at SS are below, nominal (the 5% derate taken out), with wires
+on placement estimates at M6's resistance and capacitance, because the clock nets are
+routed on M5 to M7. The figures are those of run route-3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Segment
+     - Strip flop
+     - South-west memory pair
+     - Lane cluster
+   * - Port driver and pin
+     - 10.6 ps
+     - 10.6 ps
+     - 10.6 ps
+   * - Root buffer at the pin
+     - 33.8
+     - 33.8
+     - 33.8
+   * - Trunk wire and two pads
+     - 77.9
+     - none
+     - none
+   * - Two levels of nodes
+     - 79.5
+     - none
+     - none
+   * - Tap
+     - 45.6
+     - none
+     - none
+   * - Chain: six inverters for the memories, four for the lanes
+     - none
+     - 241.1
+     - 181.8
+   * - Feed buffer
+     - none
+     - 22.9
+     - 36.9
+   * - Pad at the gate level
+     - 40.6
+     - none
+     - none
+   * - Gate-level cell, or the pair's and the cluster's buffer
+     - 26.5
+     - 29.9
+     - 25.7
+   * - Leaf buffer and pin wire
+     - 27.3
+     - 9.2
+     - 0.1
+   * - Arrival
+     - 341.8
+     - 347.4
+     - 288.9
+
+The limit is 350 ps, so the far memory pairs set the insertion with little to spare on
+estimates. The register spread comes from the ladder's steps, within 40 ps over the flops
+and memories without the lane cluster. The routed figures are the layout targets' (runs/).
+
+Lane cluster
+------------
+
+The three lane launch flops, the fwd_clk divider, their inverters and the four output
+buffers form one SLVT cluster at the south pins on one leaf. One BUFx2_ASAP7_75t_L buffer
+stands between the divider and fwd_clk's output buffer and makes the clock path longer
+than the data paths by a designed amount x. The window for x is derived below.
+
+fwd_clk leaves about 130 ps after the divider's clock pin at SS, so the divider's clock
+must arrive within about 290 ps to keep fwd_clk within 420 ps. That is earlier than the
+common arrival of the rest of the tree, so the cluster's leaf is fed ahead of it. The
+three launch flops and the divider are listed under [[timing.offset]] in the sign-off
+configuration as registers clocked apart for pin timing: the lanes are timed against
+fwd_clk at the pin and not against the mean arrival. The leaf is about 60 ps ahead of the
+common arrival, which keeps every register within the skew limit of 80 ps.
 
 Lane window
 -----------
@@ -1151,14 +1262,42 @@ D_min are the longest and shortest of the three lanes' data delays, the window i
 * x >= 0.105 D_max, from setup on the longest lane,
 * x <= (52 ps + 0.95 D_min) / 1.05 - D_max, from hold on the shortest lane.
 
-The estimates for the LVT cluster before layout are D_max = 105 ps and D_min = 98 ps at
-SS, and 57 ps and 54.5 ps at FF. They give a window of 11 to 33 ps at SS and 6 to 42 ps
-at FF, and the fixed buffer's 24 ps and 14 ps lie inside both. The clock edge then
-lies x after the nominal 500 ps at the pins, well within the limit of 60 ps,
-and the lanes lie within D_max - D_min of each other, well within 40 ps. The routed
-figures will come from the sign-off timing of the lane ports and from a project script
-that reads each lane's skew on the routed design at SS and FF. The flow ends at
-placement so far, and that script is not yet written.
+The estimates for the cluster before layout were D_max = 105 ps and D_min = 98 ps at SS,
+and 57 ps and 54.5 ps at FF. They give a window of 11 to 33 ps at SS and 6 to 42 ps at
+FF. Route-2 showed that the divider's falling-edge latency also adds to C, by 23 ps at SS
+and 12 ps at FF, because the tree delays the two edges differently, and that x came out
+larger than designed, with the data 47 ps early at SS and just outside the hold side of
+the window. The cluster is therefore SLVT and the delay buffer a BUFx2_ASAP7_75t_L, which
+gave the data 22.6 ps early at SS and 9.9 ps early at FF at the tree stage of route-3,
+inside both windows. The lanes lie within D_max - D_min of each other, well within 40 ps.
+The routed figures come from the sign-off timing of the lane ports and from the lane
+skew report below.
+
+Lane skew report
+~~~~~~~~~~~~~~~~
+
+You make the report with ``make lane-report RUN=name``, which runs
+``scripts/lane_skew.py`` on the final database and the SPEF extracted from it. SS and FF
+are each timed in an openroad session of their own, with the functional constraints,
+propagated clocks and the derates removed, so every time is a nominal delay on the
+extracted parasitics. On-chip variation is left to the sign-off timing. The script writes
+``lane_skew.txt`` and ``lane_skew.json`` to ``handoff/`` in the build folder and copies
+the text to ``handoff/lane_skew.txt`` in the repository, which is the copy handed to the
+top level. Its first lines name the run and the commit. The script exits with 0 when
+every item passes, with 1 when an item misses, and with 2 when it cannot measure, for
+example on a missing file, a net without parasitics or a figure that it cannot parse.
+
+Every time is counted from the ideal core_clk edge at the core_clk port. A bit launched
+by the rising core_clk edge at 0 ps is centred by the rising fwd_clk edge, which the
+falling core_clk edge at 500 ps launches through the divider. The next bit, launched at
+1000 ps, is centred by the falling fwd_clk edge from 1500 ps. The skew of a lane is its
+data arrival minus the fwd_clk arrival less 500 ps. A skew of 0 is a centred bit, a
+positive skew is late data (the setup side of the window) and a negative skew is early
+data (the hold side). Each lane gets four rows at each corner, a rising and a falling bit
+against each fwd_clk edge, and the row of largest magnitude is judged. Lane to lane is
+the spread of the six data arrivals of a corner. Under the rows of each corner, the
+report gives the latency of each launch flop and of the divider, and the delay from each
+of them to its pin.
 
 
 Budgets

@@ -33,6 +33,7 @@ export HOLD_PASSES           = 3
 export HOLD_CELLS            = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # Routing
+export CLOCK_ROUTE_MIN_LAYER = M6
 export ROUTE_LAYER_ADJUSTMENT = 0.25
 export ANTENNA_ITERATIONS   = 3
 
