@@ -148,42 +148,45 @@ its Liberty. The block's constraints take 3% of each period as setup uncertainty
 8 ps for hold, and the PLL's jitter must fit inside that share of core_clk's budget.
 All three input clocks run at 10 ns in shift mode.
 
-The table gives route-2's clock arrivals, each measured from the clock's own pin. The
+The table gives the clock arrivals of route-3, the latest routed layout, measured after
+detailed routing and before its ECO stage (nominal delays, late arrivals, one corner a
+session), each from the clock's own pin. mi_clk's and pclk's figures are route-2's. The
 port budgets count from the mean arrival at the registers, and the specification limits
-core_clk's insertion to 350 ps and its skew to 80 ps.
+core_clk's insertion to 350 ps and its skew to 80 ps; route-3 misses the insertion at SS
+and the skew at FF.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - route-2 (ps)
+   * - Figure (ps)
      - SS
      - TT
      - FF
-   * - core_clk, mean arrival at the registers
-     - 393.6
-     - 309.5
-     - 266.9
-   * - core_clk, latest arrival (insertion)
-     - 466.1
-     - 357.9
-     - 303.2
-   * - core_clk skew over flops and macro clock pins
-     - 148.0
-     - 98.7
-     - 76.8
-   * - mi_clk, mean arrival
+   * - core_clk, mean arrival at the registers (route-3)
+     - 322.8
+     - 258.2
+     - 226.2
+   * - core_clk, latest arrival, the insertion (route-3)
+     - 367.6
+     - 317.2
+     - 296.6
+   * - core_clk skew over flops and macro clock pins (route-3)
+     - 78.3
+     - 75.1
+     - 86.5
+   * - fwd_clk at its pin, after the falling core_clk edge (route-3)
+     - 402.3
+     - 327.5
+     - 290.9
+   * - mi_clk, mean arrival (route-2)
      - 194.8
      - 145.1
      - 119.4
-   * - pclk, mean arrival
+   * - pclk, mean arrival (route-2)
      - 205.8
      - 154.8
      - 129.0
-   * - fwd_clk at its pin, after the falling core_clk edge
-     - 478.5
-     - 367.7
-     - 309.1
 
 Define fwd_clk at the top as a generated clock on the block's fwd_clk pin, with
 core_clk's pin as its master, divided by two on the falling edges (``-edges {2 4 6}``).
@@ -214,9 +217,9 @@ Lanes beyond the pins
 =====================
 
 At the block's pins each lane's data edge leads the fwd_clk edge by 500 ps, within
-60 ps either way at SS and FF, and the lanes lie within 40 ps of each other. In route-2
-the data reaches the pins 46.8 ps (SS) and 24.3 ps (FF) ahead of that point, and the
-lanes lie within 2.9 ps of each other. ``make lane-report`` gives these figures for the
+60 ps either way at SS and FF, and the lanes lie within 40 ps of each other. In route-3
+the data reaches the pins 28.1 ps (SS) and 12.3 ps (FF) ahead of that point, and the
+lanes lie within 2.6 ps of each other (route-2: 46.8 and 24.3 ps). ``make lane-report`` gives these figures for the
 database that you receive.
 
 The top receives these figures and spends none of them. It must route lane_data[1:0],
@@ -319,9 +322,9 @@ drives SE of every clock gate.
 The scan flop has only an inverted output, so a chain may invert. The finish stage
 writes ``reports/scan_chains.json`` with each chain's clock, length, inversion and flops
 in shift order, which your pattern tools need. A top that joins chains of different
-clocks needs a lockup latch at each join. In functional mode scan_out[0] is unknown
-after reset in route-2, because chain 0 ends on a flop without a reset, so the top must
-not use scan_out outside shift mode.
+clocks needs a lockup latch at each join. Every chain ends on a flop that the resets
+clear, so scan_out is known after reset in functional mode (from route-3 on), but it
+carries state and must not be used outside shift mode.
 
 
 Power

@@ -89,14 +89,9 @@ $(OUT)/5_route.odb: $(OUT)/keys/route.key
 
 # Timing ECO on the routed database: repair, then route the changed nets
 $(OUT)/5_eco.odb: $(OUT)/keys/eco.key
-	@echo "eco: slew and hold repair on extracted parasitics"
-	ECO_STEP=repair $(MEASURE) $(OUT)/logs/5_3_eco_repair.time \
-	  $(OPENROAD) -log $(OUT)/logs/5_3_eco_repair.log flow/eco.tcl
-	@tail -1 $(OUT)/logs/5_3_eco_repair.time
-	@echo "eco: detailed route of the changed nets"
-	ECO_STEP=detail $(MEASURE) $(OUT)/logs/5_3_eco_detail.time \
-	  $(OPENROAD) -log $(OUT)/logs/5_3_eco_detail.log flow/eco.tcl
-	@tail -1 $(OUT)/logs/5_3_eco_detail.time
+	@echo "eco: slew and hold repair on extracted parasitics, changed nets routed again"
+	$(MEASURE) $(OUT)/logs/5_3_eco.time $(OPENROAD) -log $(OUT)/logs/5_3_eco.log flow/eco.tcl
+	@tail -1 $(OUT)/logs/5_3_eco.time
 
 # Fill, database, DEF, netlist and GDS
 $(OUT)/6_final.gds: $(OUT)/keys/finish.key
@@ -114,5 +109,5 @@ $(OUT)/6_final.gds: $(OUT)/keys/finish.key
 	@tail -1 $(OUT)/logs/6_gds.time
 
 backend_times:
-	@for stage in 3_scan 4_1_cluster 4_2_tree 4_3_scan 4_4_repair 5_1_global 5_2_detail 5_3_eco_repair 5_3_eco_detail 6_finish 6_gds; do \
+	@for stage in 3_scan 4_1_cluster 4_2_tree 4_3_scan 4_4_repair 5_1_global 5_2_detail 5_3_eco 6_finish 6_gds; do \
 	  test -f $(OUT)/logs/$$stage.time && printf '%-10s %s\n' $$stage "$$(tail -1 $(OUT)/logs/$$stage.time)"; done; true

@@ -14,84 +14,78 @@ fakeram7_2048x39 macros.
 
 *Final layout of run route-2 (die 536.5 x 346.7 um): 24 macros in two rows, the logic
 in the central strip, fill hidden. The picture is written by the finish stage and
-scaled down with ImageMagick.*
+scaled down with ImageMagick. The clock tree of route-3 is drawn in runs/images/tree.png.*
 
 **Status: not signed off.** RTL freeze is declared at commit 0ab7dd6, and the outline is
 frozen with it (core 532.224 x 342.360 um, die 536.544 x 346.680 um, derived in the
-specification's floorplan section). Every stage runs from RTL to GDS, and the first
-whole sign-off run (route-2) ends SIGNOFF FAIL: 24 checks pass, and crossings, slack, clocks
-and electrical fail. The misses are listed below
-and in signoff/pending; the clock tree's skew and insertion at SS are the largest.
+specification's floorplan section). The last whole sign-off run (route-2) ended SIGNOFF
+FAIL. Run route-3 rebuilt the back end with a designed clock tree, scan chains in clock
+leaf order and an ECO stage; its layout targets were measured on the routed database
+before the ECO stage, and no whole sign-off run has been made on it yet. Every miss is
+listed below and in signoff/pending.
 
 ## Targets and results
 
-Figures name the run that made them: route-2 is the whole sign-off run
-(`signoff run signoff/fujara_sfn.toml --record`) and the own checks on the layout that
-commit 35a3ef4's flow builds (see runs/route-2.rst); the bench, coverage and mutant
-figures come from the same run.
+Each figure names its run. route-2 is the whole sign-off run
+(`signoff run signoff/fujara_sfn.toml --record`) on the layout of commit 35a3ef4's flow
+(runs/route-2.rst). route-3 is the layout of commit a228a6e's flow, measured after
+detailed routing and before the ECO stage with `scripts/layout_targets.py` and the scan
+and four-state scripts (runs/route-3.rst). Bench, coverage and mutant figures come from
+route-2's run and were passed again by `make function` on commit b9b6da6.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput, all channels | at least 36.5 MS/s | 36.571 MS/s | bench workload |
 | throughput, slowest channel | at least 9.13 MS/s | 9.143 MS/s | bench workload |
-| emission latency | at most 19 cycles, equal at every offset and mode | 19 and 19 in every run | bench, all runs |
+| emission latency | at most 19 cycles, equal at every offset and mode | 19 in every run, and in all 336 cases of the RTL sweep and 24 of the route-2 netlist | bench; runs/latency.rst |
 | bench runs | all pass, on RTL and on both netlists | 12 of 12 on the RTL; gatesim 24 of 24 | route-2 |
 | mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20) | route-2 |
 | coverage | 90% of lines and branches | 99.6% lines, 97.4% branches | route-2 |
 | equivalence and RTL match | proved | pass | route-2 |
-| setup, every mode and corner | no negative slack | met in func and shift at SS, TT and FF (worst +10.6 ps) | route-2 |
-| hold and removal | no negative slack | miss: -18.9 ps at FF on 20 endpoints (memory inputs), -12.5 ps lane output hold at SS, -8.0 ps reset removal at FF | route-2 |
-| slew | Liberty's 320 ps | miss: one pin at 323.4 ps (SS) | route-2 |
-| clock pins, port registers | slew 60 ps at TT; port registers within 50 ps of the mean | slew 37.6 ps; the three lane flops 73.9 ps (SS) and 52.9 ps (TT) ahead of the mean (miss) | route-2 |
-| core_clk skew, flops and macro clock pins | at most 80 ps | 148.0 ps SS, 98.7 TT, 76.8 FF (miss) | route-2, layout targets |
-| core_clk insertion | at most 350 ps | 466.1 ps SS, 357.9 TT, 303.2 FF (miss) | route-2, layout targets |
-| fwd_clk arrival at its pin | at most 420 ps | 478.5 ps SS (miss), 367.7 TT, 309.1 FF | route-2, layout targets |
-| lane skew to fwd_clk at the pins | within +-60 ps at SS and FF | -46.8 ps SS, -24.3 ps FF | route-2, layout targets |
-| lane to lane | at most 40 ps | 2.9 ps SS, 1.3 ps FF | route-2, layout targets |
-| SLVT share | at most 35% of cells | 1.7% (1,880 of 110,957) | route-2, layout targets |
-| utilization | 52% | 52.6% with every tree, repair and hold buffer (sign-off utilisation_pct 52.615) | route-2 |
+| setup, every mode and corner | no negative slack | route-2: met (worst +10.6 ps); route-3 flow reports after routing: +31.3 ps at SS | route-2, route-3 |
+| hold and removal | no negative slack | route-2: -18.9 ps at FF (memory inputs), -12.5 ps lane output hold at SS, -8.0 ps reset removal at FF; route-3 before its ECO: -36.7 ps on 148 endpoints (flow report) | route-2, route-3 |
+| core_clk skew, flops and macro clock pins | at most 80 ps | route-3: 78.3 ps SS, 75.1 TT, 86.5 FF (miss); route-2: 148.0, 98.7, 76.8 | layout targets |
+| core_clk insertion | at most 350 ps | route-3: 367.6 ps SS (miss), 317.2 TT, 296.6 FF; route-2: 466.1, 357.9, 303.2 | layout targets |
+| fwd_clk arrival at its pin | at most 420 ps | route-3: 402.3 ps SS, 327.5 TT, 290.9 FF; route-2: 478.5 SS | layout targets |
+| lane skew to fwd_clk at the pins | within +-60 ps at SS and FF | route-3: -28.1 ps SS, -12.3 ps FF; route-2: -46.8, -24.3 | layout targets, lane report |
+| lane to lane | at most 40 ps | route-3: 2.6 ps SS, 1.2 ps FF | layout targets |
+| hold buffers | a small fraction of route-2's 22,731 | route-3: 655 at global route | runs/route-3.rst |
+| SLVT share | at most 35% of cells | route-3: 2.4% (2,095 of 88,673) | layout targets |
+| utilization | 52% | route-3: 51.7% | layout targets |
 | aspect | 1.6:1 | 1.555:1 core, 1.548:1 die (deviation, see the specification) | floorplan |
-| placed cells | about 50,000 (requirements' estimate); about 94,000 (corrected plan in the specification's floorplan section) | 110,957 without fill and taps, 14,014 um2, from 83,457 synthesized (over the plan by its hold buffers, see open items) | route-2 |
-| global route overflow | none | 0 | route-2 |
-| DRC | no violation of a judged rule | 0 in the 378 windows sampled; 106,415 markers in 16 rules that stock blocks break too | route-2 |
+| placed cells | about 50,000 (requirements' estimate); about 94,000 (corrected plan, the specification's Floorplan, Size) | route-3: 88,673 without fill and taps at global route (12,388 um2), from 83,457 synthesized; route-2: 110,957 | route-3, route-2 |
+| global route overflow | none | 0 | route-2, route-3 |
+| detailed route | no violation, in reasonable time | route-3: 0 violations, 2,830 s, 19.1 GB (route-2: 7,935 s, 41.0 GB) | route-3 |
+| DRC | no violation of a judged rule | 0 in the 378 windows sampled | route-2 |
 | LVS | pins on their nets | pass (pins traced; the kit has no LVS deck) | route-2 |
 | static IR drop | at most 3% per rail | VDD 1.01%, VSS 0.87% | route-2 |
-| power | reported | 89.5 mW at TT over the workload (sign-off); of it 67.7 mW is the memory Liberty's clock-pin power at every edge. With the memories at 3 mW per access cycle scaled by their 0.74% access rate instead, the estimate is 21.9 mW | route-2 |
-| scan flush | every chain | 8 chains, 11,997 flops, pass | route-2, `make scan-flush` |
-| four-state after reset | no unknown control output | pass on RTL and final netlist | route-2 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL (24 passed; failed: crossings, slack, clocks, electrical); crossings passes since with the gating register named (`--only lock,crossings`), and every other failure has a pending row | route-2 |
+| power | reported | 89.5 mW at TT over the workload (sign-off), of which 67.7 mW is the memory Liberty's clock-pin power at every edge; 21.9 mW with the memories at 3 mW per access cycle scaled by their 0.74% access rate (an estimate) | route-2 |
+| scan flush | every chain | route-3 before the ECO stage: see runs/route-3.rst; route-2: 8 chains, 11,997 flops, pass | scan flush |
+| four-state after reset | no unknown control output, scan_out included | pass on the RTL; netlists: see runs/route-3.rst | four-state |
+| sign-off | SIGNOFF PASS | route-2: SIGNOFF FAIL (24 passed; failed: crossings, slack, clocks, electrical); not yet run on route-3 | route-2 |
 
 ## Open items
 
-- **Clock tree.** core_clk skew (148 ps at SS, 99 ps at TT) and insertion (466 ps at SS,
-  358 ps at TT) miss their limits, and fwd_clk reaches its pin at 479 ps at SS. The tree
-  builder balances the 83 clock gates' branches with chains of up to eleven buffers, and
-  the plain register tree already reaches 384 to 450 ps. The plan's designed trunk, the
-  gated branches built under their gates and scan chains ordered by clock leaf are the
-  next fixes (runs/route-2.rst).
-- **Hold and removal.** 20 hold endpoints at FF (memory inputs and a few pclk and mi_clk
-  flops, worst -18.9 ps), the lane outputs' hold at SS (-12.5 ps) and the core reset
-  synchronizer's removal at FF (-8.0 ps) miss. An ECO stage with hold repair at FF on
-  the routed database is the next step; none exists yet.
-- **Hold buffers and router.** The tree's spread costs 22,700 hold buffers on the scan
-  shift paths (20% of the cells), and detailed routing takes 2.2 hours and 41 GB, so
-  the router must run alone on a 47 GB machine.
-- **Cell count.** 110,957 cells without fill and taps in the final layout (83,486 at
-  synthesis) against the requirements' estimate of about 50,000 and the corrected plan of
-  about 94,000, which assumes a clock tree within its skew limit. The largest excesses at
-  synthesis are the Farrow (20,800 against 16,000), the rate loop (14,500 against
-  4,500), the emission unit (13,000 against 3,000), the time base (10,200 against
-  3,500) and the register block (8,700 against 3,500). NUM_CHANNELS stays 4: three
-  channels would give at most 27.4 MS/s and miss the locked throughput goal of
-  36.5 MS/s.
-- **scan_out in functional mode.** Chain 0 ends on a queue flop without a reset, so
-  scan_out[0] is unknown after reset while scan_en is 0. The four-state check of the
-  netlist reports scan_out without judging it; gating scan_out with scan_en in the
-  stitch would make it quiet.
-- **IR drop share.** VDD drops 1.01% (7.0 mV) from the M9 pins, just over the 1% that
-  the specification gives the block of the 3% limit; the limit itself is met.
+- **Whole sign-off on route-3.** The ECO stage, the finish stage and the whole sign-off
+  run have not completed on route-3 (runs/route-3.rst says how far each went).
+- **core_clk insertion at SS** is 367.6 ps (limit 350): the memory pairs and pin-channel
+  flops in the far corners sit at the end of 570 um of inverter chain from the north pin.
+  **core_clk skew at FF** is 86.5 ps (limit 80): the wire-heavy chains to the far corners
+  scale less from SS to FF than the cell-heavy strip tree, so the balance made at SS
+  opens at FF. Both are the next work on the tree (wider wires on the chains, and
+  balancing at both corners).
+- **ECO stage.** Routing only the changed nets on a routed database made the router route
+  every net again over the kept wires (over two million violations halfway through its
+  first pass, in two tries). The stage now routes every net again from the global routes
+  after its repair; its first run is in runs/route-3.rst.
+- **Hold and removal** after detailed routing (route-3: -36.7 ps on 148 endpoints, memory
+  inputs mostly) are for the ECO stage.
+- **IR drop share.** VDD drops 1.01% (7.0 mV) from the M9 pins in route-2, just over the
+  1% that the specification gives the block of the 3% limit; the limit itself is met.
 - **DRC sampling.** The sign-off command runs the deck on a fifth of the die's windows
   (378 of 1,890) in each run; other windows are drawn with `--seed`.
+- **Hand-off views** in handoff/ are route-2's; they are written again from the release
+  layout by `make views` and `make views-publish`.
 - **Model and RTL differ in untested corner cases** (documented in the specification's
   verification section): a first or relock PPS edge within 128 cycles of a snap, the
   cycle at which a disable acts, and the test that flushes a writer behind its head.
@@ -112,13 +106,14 @@ figures come from the same run.
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file (top `fujara_sfn`) |
-| tb/ | self-checking top-level testbench (twelve runs, `+test=NAME`) |
+| tb/ | self-checking top-level testbench (twelve sign-off runs and the latency sweep, `+test=NAME`) |
 | model/ | Python reference model, its unit tests, and the Murphi models (`model/murphi`) |
 | tests/cases/ | test inputs written by the project (the reference scenario's expected words) |
 | tests/four_state/, tests/scan/, tests/power/ | benches of the four-state reset simulation and the scan flush, and the counter and cell models of the memory activity run |
 | constraints/ | SDC by mode: `fujara_sfn_func.sdc`, `fujara_sfn_shift.sdc` |
 | flow/ | synthesis, floorplan, power grid, placement, scan, clock tree, routing and finish stages (OpenROAD Tcl, Python on OpenDB, yosys) |
-| scripts/ | the project's own checks: floorplan and scan targets, four-state reset simulation, scan flush, layout targets (clock skew and insertion, fwd_clk, lanes, utilization, SLVT share), memory access rate |
+| scripts/ | the project's own checks: floorplan and scan targets, four-state reset simulation, scan flush, layout targets (clock skew and insertion, fwd_clk, lanes, utilization, SLVT share), memory access rate, lane skew report, latency table; and the generators of the hand-off views, the pin order and the tree's picture |
+| handoff/ | hand-off views for the top level (LEF, Liberty, SDC, pin order, lane report), generated |
 | signoff/ | sign-off configuration, the specification's limits and the pending list |
 | doc/ | specification, interface, integration notes and design review (reStructuredText) |
 | runs/ | run table and records |
@@ -144,9 +139,13 @@ package rumur.
 | `make flow` | synthesis, floorplan, placement and the floorplan check |
 | `make early` | constraints and taps on the placed database |
 | `make four-state` | four-state reset simulation of the RTL in Icarus |
-| `make backend` | scan, clock tree, routing, fill, final netlist, DEF and GDS (about 2.7 hours and 42 GB for detailed routing, run alone) |
+| `make backend` | scan, clock trees, routing, ECO, fill, final netlist, DEF and GDS (route-3: detailed routing 47 minutes and 19 GB) |
 | `make signoff` | every stage, then `signoff run signoff/fujara_sfn.toml` (whole, both modes, SS, TT and FF) and the own checks below; fails if any part fails |
 | `make scan-flush` | traces and flushes all eight scan chains of the final netlist in Icarus |
 | `make four-state-netlist` | four-state reset simulation of the final netlist |
 | `make layout-targets` | core_clk skew and insertion, fwd_clk arrival, lane skew, utilization and SLVT share, one corner a session |
 | `make macro-activity` | memory access rate over the workload run, behind the memories' power estimate |
+| `make lane-report RUN=name` | each lane's skew to fwd_clk at the pins from extracted parasitics, SS and FF, copied to handoff/lane_skew.txt |
+| `make pin-order RUN=name` | the pin order view, handoff/pin_order.txt, with the bus, IFFT and lane order checks |
+| `make views RUN=name` | hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode) in the build folder; `make views-publish` copies the text views to handoff/ |
+| `make latency RUN=name` | emission latency sweep on the RTL and the final netlist, runs/latency.rst |
