@@ -148,12 +148,11 @@ its Liberty. The block's constraints take 3% of each period as setup uncertainty
 8 ps for hold, and the PLL's jitter must fit inside that share of core_clk's budget.
 All three input clocks run at 10 ns in shift mode.
 
-The table gives the clock arrivals of route-3, the latest routed layout, measured after
-detailed routing and before its ECO stage (nominal delays, late arrivals, one corner a
-session), each from the clock's own pin. mi_clk's and pclk's figures are route-2's. The
+The table gives the clock arrivals of route-3's final layout, the latest routed one
+(nominal delays, late arrivals, one corner a session), each from the clock's own pin. mi_clk's and pclk's figures are route-2's. The
 port budgets count from the mean arrival at the registers, and the specification limits
 core_clk's insertion to 350 ps and its skew to 80 ps; route-3 misses the insertion at SS
-and the skew at FF.
+and the skew at SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -166,19 +165,19 @@ and the skew at FF.
    * - core_clk, mean arrival at the registers (route-3)
      - 322.8
      - 258.2
-     - 226.2
+     - 226.1
    * - core_clk, latest arrival, the insertion (route-3)
-     - 367.6
-     - 317.2
-     - 296.6
+     - 367.9
+     - 317.3
+     - 296.7
    * - core_clk skew over flops and macro clock pins (route-3)
-     - 78.3
-     - 75.1
-     - 86.5
+     - 80.1
+     - 74.7
+     - 86.2
    * - fwd_clk at its pin, after the falling core_clk edge (route-3)
-     - 402.3
-     - 327.5
-     - 290.9
+     - 401.1
+     - 326.2
+     - 289.6
    * - mi_clk, mean arrival (route-2)
      - 194.8
      - 145.1
@@ -218,7 +217,7 @@ Lanes beyond the pins
 
 At the block's pins each lane's data edge leads the fwd_clk edge by 500 ps, within
 60 ps either way at SS and FF, and the lanes lie within 40 ps of each other. In route-3
-the data reaches the pins 28.1 ps (SS) and 12.3 ps (FF) ahead of that point, and the
+the data reaches the pins 28.4 ps (SS) and 12.7 ps (FF) ahead of that point, and the
 lanes lie within 2.6 ps of each other (route-2: 46.8 and 24.3 ps). ``make lane-report`` gives these figures for the
 database that you receive.
 

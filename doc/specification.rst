@@ -1222,8 +1222,9 @@ routed on M5 to M7. The figures are those of run route-3.
 
 The limit is 350 ps, so the far memory pairs set the insertion with little to spare on
 estimates. The register spread comes from the ladder's steps, within 40 ps over the flops
-and memories without the lane cluster. On route-3's extracted parasitics the tree misses
-twice: the far corners arrive at 367.6 ps at SS, and the spread opens to 86.5 ps at FF,
+and memories without the lane cluster. On route-3's final layout the tree misses
+twice: the far corners arrive at 367.9 ps at SS, and the spread is 80.1 ps at SS and
+86.2 ps at FF,
 because the wire-heavy chains scale less from SS to FF than the cell-heavy strip tree.
 Both are open (runs/route-3.rst).
 

@@ -178,3 +178,97 @@ routed every net again over the kept wires: 1.5 million violations at half of it
 pass, and 2.1 million at 80%. It was stopped both times. The stage now takes every
 wire off after the repair and routes the whole block again from the global routes, which
 costs a detailed route (about 47 minutes here).
+
+The stage then ran in 3,172 s with a peak of 22.9 GB: extraction and repair, and a
+detailed route of the whole block that converged to 0 violations. The flow's timing after
+it, on extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - setup WNS
+     - hold WNS
+   * - core_clk
+     - +26.7 ps
+     - -8.1 ps on 7 endpoints, TNS -14.0 ps (memory inputs: bank 2 channel 2's chip
+       enable -8.1 ps, a write data bit of bank 2 channel 0 -2.6 ps, one of guard
+       channel 2 -1.1 ps)
+   * - mi_clk
+     - +1,399.2 ps
+     - +4.1 ps
+   * - pclk
+     - +3,813.5 ps
+     - +4.4 ps
+
+Hold went from -36.7 ps on 148 endpoints to -8.1 ps on 7. The repair was made on the
+old wires and the block was then routed again, so the memory inputs moved once more by up
+to about 40 ps; the margin of 30 ps at the memories did not cover that on three wires.
+A second round of the stage, or a repair on the new wires without rerouting the rest, is
+the next step.
+
+Finish and the final layout
+===========================
+
+The finish stage (fill, database, DEF, netlist, GDS) took 50 s and 4.7 GB, and the GDS
+stream 30 s; the chain trace of the final database passed (every chain on its clock,
+ending on a flop that the resets clear). The final layout holds 88,914 cells without
+fill and taps (12,411.9 um2). ``make layout-targets`` on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - SS
+     - TT
+     - FF
+     - limit
+   * - core_clk skew
+     - 80.1 ps (miss)
+     - 74.7 ps
+     - 86.2 ps (miss)
+     - 80 ps
+   * - core_clk insertion
+     - 367.9 ps (miss)
+     - 317.3 ps
+     - 296.7 ps
+     - 350 ps
+   * - core_clk mean arrival
+     - 322.8 ps
+     - 258.2 ps
+     - 226.1 ps
+     -
+   * - fwd_clk at its pin
+     - 401.1 ps
+     - 326.2 ps
+     - 289.6 ps
+     - 420 ps
+   * - worst lane skew to fwd_clk
+     - -28.4 ps
+     - -17.9 ps
+     - -12.7 ps
+     - +-60 ps at SS and FF
+   * - lane to lane
+     - 2.6 ps
+     - 1.7 ps
+     - 1.2 ps
+     - 40 ps
+
+Utilization 51.7%, SLVT share 2.4% (2,095 of 88,914). The ECO stage's full reroute moved
+the SS skew from 78.3 to 80.1 ps, just over its limit.
+
+The other own checks on the final layout, each through its make target:
+
+- ``make scan-flush``: PASS, 8 chains, 11,997 flops, 172 s of simulation.
+- ``make four-state-netlist``: PASS, scan_out judged.
+- ``make check_floorplan``: PASS.
+- ``make lane-report RUN=route-3 COMMIT=f6a95c5``: PASS, worst lane -28.4 ps at SS and
+  -12.7 ps at FF, lane to lane 2.6 and 1.2 ps (handoff/lane_skew.txt).
+- ``make pin-order RUN=route-3 COMMIT=f6a95c5``: PASS (handoff/pin_order.txt).
+
+What was not run
+================
+
+The whole sign-off run, and so the sign-off's own timing, DRC, LVS, IR drop and power
+on route-3, were not run; runs/signoff.csv and the sign-off rows of signoff/pending stay
+route-2's.

@@ -19,18 +19,17 @@ scaled down with ImageMagick. The clock tree of route-3 is drawn in runs/images/
 **Status: not signed off.** RTL freeze is declared at commit 0ab7dd6, and the outline is
 frozen with it (core 532.224 x 342.360 um, die 536.544 x 346.680 um, derived in the
 specification's floorplan section). The last whole sign-off run (route-2) ended SIGNOFF
-FAIL. Run route-3 rebuilt the back end with a designed clock tree, scan chains in clock
-leaf order and an ECO stage; its layout targets were measured on the routed database
-before the ECO stage, and no whole sign-off run has been made on it yet. Every miss is
-listed below and in signoff/pending.
+FAIL. Run route-3 rebuilt the back end to GDS with a designed clock tree, scan chains in
+clock leaf order and the new ECO stage, and the own checks ran on its final layout; no
+whole sign-off run has been made on it yet. Every miss is listed below and in
+signoff/pending.
 
 ## Targets and results
 
 Each figure names its run. route-2 is the whole sign-off run
 (`signoff run signoff/fujara_sfn.toml --record`) on the layout of commit 35a3ef4's flow
-(runs/route-2.rst). route-3 is the layout of commit a228a6e's flow, measured after
-detailed routing and before the ECO stage with `scripts/layout_targets.py` and the scan
-and four-state scripts (runs/route-3.rst). Bench, coverage and mutant figures come from
+(runs/route-2.rst). route-3 is the final layout of commit f6a95c5's flow (its stages up
+to routing are those of a228a6e), measured with the own checks (runs/route-3.rst). Bench, coverage and mutant figures come from
 route-2's run and were passed again by `make function` on commit b9b6da6.
 
 | target | limit | measured | source |
@@ -42,44 +41,46 @@ route-2's run and were passed again by `make function` on commit b9b6da6.
 | mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20) | route-2 |
 | coverage | 90% of lines and branches | 99.6% lines, 97.4% branches | route-2 |
 | equivalence and RTL match | proved | pass | route-2 |
-| setup, every mode and corner | no negative slack | route-2: met (worst +10.6 ps); route-3 flow reports after routing: +31.3 ps at SS | route-2, route-3 |
-| hold and removal | no negative slack | route-2: -18.9 ps at FF (memory inputs), -12.5 ps lane output hold at SS, -8.0 ps reset removal at FF; route-3 before its ECO: -36.7 ps on 148 endpoints (flow report) | route-2, route-3 |
-| core_clk skew, flops and macro clock pins | at most 80 ps | route-3: 78.3 ps SS, 75.1 TT, 86.5 FF (miss); route-2: 148.0, 98.7, 76.8 | layout targets |
-| core_clk insertion | at most 350 ps | route-3: 367.6 ps SS (miss), 317.2 TT, 296.6 FF; route-2: 466.1, 357.9, 303.2 | layout targets |
-| fwd_clk arrival at its pin | at most 420 ps | route-3: 402.3 ps SS, 327.5 TT, 290.9 FF; route-2: 478.5 SS | layout targets |
-| lane skew to fwd_clk at the pins | within +-60 ps at SS and FF | route-3: -28.1 ps SS, -12.3 ps FF; route-2: -46.8, -24.3 | layout targets, lane report |
+| setup, every mode and corner | no negative slack | route-2: met (worst +10.6 ps); route-3, flow's report after the ECO stage: +26.7 ps | route-2, route-3 |
+| hold and removal | no negative slack | route-2: -18.9 ps at FF (memory inputs), -12.5 ps lane output hold at SS, -8.0 ps reset removal at FF; route-3, flow's report: -36.7 ps on 148 endpoints after routing, -8.1 ps on 7 memory inputs after the ECO stage | route-2, route-3 |
+| core_clk skew, flops and macro clock pins | at most 80 ps | route-3: 80.1 ps SS (miss), 74.7 TT, 86.2 FF (miss); route-2: 148.0, 98.7, 76.8 | layout targets |
+| core_clk insertion | at most 350 ps | route-3: 367.9 ps SS (miss), 317.3 TT, 296.7 FF; route-2: 466.1, 357.9, 303.2 | layout targets |
+| fwd_clk arrival at its pin | at most 420 ps | route-3: 401.1 ps SS, 326.2 TT, 289.6 FF; route-2: 478.5 SS | layout targets |
+| lane skew to fwd_clk at the pins | within +-60 ps at SS and FF | route-3: -28.4 ps SS, -12.7 ps FF; route-2: -46.8, -24.3 | layout targets, lane report |
 | lane to lane | at most 40 ps | route-3: 2.6 ps SS, 1.2 ps FF | layout targets |
-| hold buffers | a small fraction of route-2's 22,731 | route-3: 655 at global route | runs/route-3.rst |
-| SLVT share | at most 35% of cells | route-3: 2.4% (2,095 of 88,673) | layout targets |
+| hold buffers | a small fraction of route-2's 22,731 | route-3: the hold repairs report 546 inserted after the tree, 109 at global route and 120 in the ECO stage; the final layout holds 896 cells whose names start with hold | runs/route-3.rst |
+| SLVT share | at most 35% of cells | route-3: 2.4% (2,095 of 88,914) | layout targets |
 | utilization | 52% | route-3: 51.7% | layout targets |
 | aspect | 1.6:1 | 1.555:1 core, 1.548:1 die (deviation, see the specification) | floorplan |
-| placed cells | about 50,000 (requirements' estimate); about 94,000 (corrected plan, the specification's Floorplan, Size) | route-3: 88,673 without fill and taps at global route (12,388 um2), from 83,457 synthesized; route-2: 110,957 | route-3, route-2 |
+| placed cells | about 50,000 (requirements' estimate); about 94,000 (corrected plan, the specification's Floorplan, Size) | route-3: 88,914 without fill and taps (12,412 um2), from 83,457 synthesized; route-2: 110,957 | route-3, route-2 |
 | global route overflow | none | 0 | route-2, route-3 |
-| detailed route | no violation, in reasonable time | route-3: 0 violations, 2,830 s, 19.1 GB (route-2: 7,935 s, 41.0 GB) | route-3 |
+| detailed route | no violation, in reasonable time | route-3: 0 violations, 2,830 s and 19.1 GB, and 0 again in the ECO stage (3,172 s, 22.9 GB); route-2: 7,935 s, 41.0 GB | route-3 |
 | DRC | no violation of a judged rule | 0 in the 378 windows sampled | route-2 |
 | LVS | pins on their nets | pass (pins traced; the kit has no LVS deck) | route-2 |
 | static IR drop | at most 3% per rail | VDD 1.01%, VSS 0.87% | route-2 |
 | power | reported | 89.5 mW at TT over the workload (sign-off), of which 67.7 mW is the memory Liberty's clock-pin power at every edge; 21.9 mW with the memories at 3 mW per access cycle scaled by their 0.74% access rate (an estimate) | route-2 |
-| scan flush | every chain | route-3 before the ECO stage: see runs/route-3.rst; route-2: 8 chains, 11,997 flops, pass | scan flush |
-| four-state after reset | no unknown control output, scan_out included | pass on the RTL; netlists: see runs/route-3.rst | four-state |
+| scan flush | every chain | route-3 final netlist: 8 chains, 11,997 flops, pass | `make scan-flush` |
+| four-state after reset | no unknown control output, scan_out included | pass on the RTL and on route-3's final netlist, scan_out judged | `make four-state`, `make four-state-netlist` |
+| lane skew report | each lane within +-60 ps at SS and FF, lane to lane at most 40 ps | route-3: PASS, -28.4 ps SS, -12.7 ps FF, 2.6 and 1.2 ps lane to lane (handoff/lane_skew.txt) | `make lane-report` |
+| floorplan and scan rules | pass | route-3: pass (placed database) | `make check_floorplan` |
 | sign-off | SIGNOFF PASS | route-2: SIGNOFF FAIL (24 passed; failed: crossings, slack, clocks, electrical); not yet run on route-3 | route-2 |
 
 ## Open items
 
-- **Whole sign-off on route-3.** The ECO stage, the finish stage and the whole sign-off
-  run have not completed on route-3 (runs/route-3.rst says how far each went).
-- **core_clk insertion at SS** is 367.6 ps (limit 350): the memory pairs and pin-channel
+- **Whole sign-off on route-3** has not been run; runs/signoff.csv and the sign-off
+  rows of signoff/pending are still route-2's.
+- **core_clk insertion at SS** is 367.9 ps (limit 350): the memory pairs and pin-channel
   flops in the far corners sit at the end of 570 um of inverter chain from the north pin.
-  **core_clk skew at FF** is 86.5 ps (limit 80): the wire-heavy chains to the far corners
+  **core_clk skew** is 86.2 ps at FF and 80.1 ps at SS (limit 80): the wire-heavy chains to the far corners
   scale less from SS to FF than the cell-heavy strip tree, so the balance made at SS
   opens at FF. Both are the next work on the tree (wider wires on the chains, and
   balancing at both corners).
 - **ECO stage.** Routing only the changed nets on a routed database made the router route
   every net again over the kept wires (over two million violations halfway through its
   first pass, in two tries). The stage now routes every net again from the global routes
-  after its repair; its first run is in runs/route-3.rst.
-- **Hold and removal** after detailed routing (route-3: -36.7 ps on 148 endpoints, memory
-  inputs mostly) are for the ECO stage.
+  after its repair. On route-3 it took hold from -36.7 ps on 148 endpoints to -8.1 ps on
+  7 memory inputs (flow's report), which the rerouting moved after the repair; a second
+  round or a repair on the new wires is next.
 - **IR drop share.** VDD drops 1.01% (7.0 mV) from the M9 pins in route-2, just over the
   1% that the specification gives the block of the 3% limit; the limit itself is met.
 - **DRC sampling.** The sign-off command runs the deck on a fifth of the die's windows
