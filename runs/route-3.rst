@@ -266,9 +266,18 @@ The other own checks on the final layout, each through its make target:
   -12.7 ps at FF, lane to lane 2.6 and 1.2 ps (handoff/lane_skew.txt).
 - ``make pin-order RUN=route-3 COMMIT=f6a95c5``: PASS (handoff/pin_order.txt).
 
+Sign-off groups run on the final layout
+=======================================
+
+``signoff run signoff/fujara_sfn.toml --only lock,crossings,slack,clocks,electrical --out
+build/signoff/route3_timing``: lock PASS, crossings PASS (8 of 8, with the gating
+register of the register bundle named). The timing groups (slack, clocks, electrical)
+had not ended after 20 minutes when the session's time ran out, and were stopped; they
+were not judged on route-3.
+
 What was not run
 ================
 
-The whole sign-off run, and so the sign-off's own timing, DRC, LVS, IR drop and power
-on route-3, were not run; runs/signoff.csv and the sign-off rows of signoff/pending stay
+The whole sign-off run, and so the sign-off's DRC, LVS, IR drop and power on route-3,
+were not run; runs/signoff.csv and the sign-off rows of signoff/pending stay
 route-2's.
