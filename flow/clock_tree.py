@@ -404,19 +404,31 @@ for clock in env["CLOCK_TREE_PORTS"].split():
     if any(not strip_left <= pin_center(t)[0] <= strip_right or t.getInst().getName() in lane_flops
            for t, _ in sinks):
         top = clamp(*pin)
-        for corner_x in (min(channels), max(channels)):
-            for corner_y in (core.yMax() - 5 * dbu, channel_y, core.yMin() + 5 * dbu):
-                route = [top, (top[0], corner_y), (corner_x, corner_y)]
+        # The chains that run down the strip side by side keep a few um
+        # apart: on neighbouring tracks each one's extracted capacitance took
+        # its neighbours' coupling, up to 0.27 fF/um against 0.15 alone
+        apart = float(env["CLOCK_CHAIN_APART_UM"]) * dbu
+        offsets = {(0, 1): -2 * apart, (1, 1): 2 * apart, (0, 2): -apart, (1, 2): apart}
+        for side, corner_x in enumerate((min(channels), max(channels))):
+            for level, corner_y in enumerate((core.yMax() - 5 * dbu, channel_y, core.yMin() + 5 * dbu)):
+                down_x = top[0] + round(offsets.get((side, level), 0))
+                route = [top, (down_x, top[1]), (down_x, corner_y), (corner_x, corner_y)]
                 length = path_length(route)
                 net = root_net
                 first = 10 * dbu
-                for stage in range(1, math.ceil((length - first) / repeater_step) + 2):
+                last = math.ceil((length - first) / repeater_step) + 1
+                for stage in range(1, last + 1):
                     point = off_macros(*point_along(route, min(first + (stage - 1) * repeater_step, length)))
                     cell, net_out = new_cell(chain_master, f"{clock}_chain", *point)
                     connect(cell, net)
-                    feed, feed_net = new_cell(chain_master if stage % 2 else node_master, f"{clock}_feed", *point)
-                    connect(feed, net_out)
-                    feeds.append((feed_net, point))
+                    if stage == last and stage % 2 == 0:
+                        # The chain's last inverter drives nothing further and
+                        # its output is true: the branches hang on it directly
+                        feeds.append((net_out, point))
+                    else:
+                        feed, feed_net = new_cell(chain_master if stage % 2 else node_master, f"{clock}_feed", *point)
+                        connect(feed, net_out)
+                        feeds.append((feed_net, point))
                     net = net_out
 
     # Group the other sinks: by pin channel and height, the memories in
@@ -459,16 +471,18 @@ for clock, tree in trees.items():
                                    "leaves": [end_net.getName()], "point": (x, y), "step": 0, "origin": ""})
             elements.append(group_elements[-1])
         else:
-            head, head_net = new_cell(node_master, f"{clock}_group", x, y)
+            # The group's gate-level cells hang on the branch directly, with
+            # no group buffer in between, and are balanced one by one
+            head = None
             by_gate = {}
             for term, gate in members:
                 by_gate.setdefault(gate.getName() if gate else "", []).append(term)
             for gate_name, terms in sorted(by_gate.items()):
                 gate = block.findInst(gate_name) if gate_name else None
                 for element in build_elements(clock, terms, gate, label):
-                    connect(element["head"], head_net)
                     group_elements.append(element)
         branches.append({"clock": clock, "name": label, "head": head, "kind": key[0], "point": (x, y),
+                         "heads": [head] if head is not None else [e["head"] for e in group_elements],
                          "cells": [], "leaves": [n for e in group_elements for n in e["leaves"]]})
 # Remove the gates and nets that the tree left without loads
 for inst in list(block.getInsts()):
@@ -486,7 +500,7 @@ log(f"{len(elements)} gate-level elements, {sum(len(e['leaves']) for e in elemen
 
 # Measure clock arrivals at the sinks of each leaf net, at the slow corner
 design.evalTclString("""
-proc leaf_arrivals {nets} {
+proc leaf_arrivals {nets {corner slow}} {
   sta::worst_slack_cmd max
   set result {}
   foreach name $nets {
@@ -494,8 +508,8 @@ proc leaf_arrivals {nets} {
     foreach pin [get_pins -of_objects [get_nets $name] -filter "direction==input"] {
       set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
       foreach clock [dict keys $arrivals] {
-        if {[dict exists $arrivals $clock slow]} {
-          lappend times [expr {[dict get $arrivals $clock slow] * 1e12}]
+        if {[dict exists $arrivals $clock $corner]} {
+          lappend times [expr {[dict get $arrivals $clock $corner] * 1e12}]
         }
       }
     }
@@ -519,12 +533,12 @@ proc net_arrival {name} {
 """)
 
 
-def measure():
+def measure(corner="slow"):
     design.evalTclString("detailed_placement")
     design.evalTclString("set_propagated_clock [all_clocks]")
     design.evalTclString("estimate_parasitics -placement")
     nets = [n for e in elements for n in e["leaves"]]
-    values = design.evalTclString(f"leaf_arrivals {{{' '.join(nets)}}}").split()
+    values = design.evalTclString(f"leaf_arrivals {{{' '.join(nets)}}} {corner}").split()
     found = {}
     for index in range(0, len(values), 5):
         name, low, high, mean, count = values[index:index + 5]
@@ -559,7 +573,8 @@ def rebuild_branch(branch, net, point):
     path = branch_path(branch, point)
     for (ax, ay), (bx, by) in zip(path, path[1:]):
         net = repeat(net, (ax, ay), (bx, by), f"{branch['clock']}_branch", branch["cells"])
-    connect(branch["head"], net)
+    for head in branch["heads"]:
+        connect(head, net)
 
 
 # Balance. Every branch is fed from the trunk tap nearest its group. The
@@ -635,6 +650,8 @@ for round_index in range(rounds + 1):
                 add_pads(root_input, pads, f"{clock}_pad", tree["tree_root"].getLocation())
                 log(f"{clock}: {pads} pads ahead of the tree")
         for branch in branches:
+            if branch["head"] is None:
+                continue
             early = targets[branch["clock"]] - branch["aim"] - branch["mean"]
             pads = int(early / pad_delay)
             if pads > 0:
@@ -642,9 +659,10 @@ for round_index in range(rounds + 1):
         continue
 
     # Pad what is early by more than a buffer, and step the rest along the
-    # ladders: the strip's gate-level cells and the branches' group buffers
+    # ladders: the gate-level cells, and the memory pairs' and the lane
+    # cluster's buffers
     for element in elements:
-        if not element["label"].startswith("region"):
+        if element["kind"] == "end":
             continue
         error = element_mean(element, found) - targets[element["clock"]]
         ladder = icg_ladder if element["kind"] in ("gate", "nested") else gate_ladder
@@ -655,11 +673,21 @@ for round_index in range(rounds + 1):
             step_toward(element, error, ladder)
     for branch in branches:
         branch["error"] = branch["mean"] + branch["aim"] - targets[branch["clock"]]
+        if branch["head"] is None:
+            continue
         if branch["error"] < -pad_delay:
             add_pads(clock_input(branch["head"]), int(-branch["error"] / pad_delay), f"{branch['clock']}_pad",
                      branch["head"].getLocation())
         else:
             step_toward(branch, branch["error"], gate_ladder[:4])
+
+# The balanced trees at the fast corner, for information
+fast = measure("fast")
+for clock in trees:
+    times = [fast[n] for e in elements if e["clock"] == clock for n in e["leaves"] if n in fast]
+    line = f"fast corner: {clock} sinks from {min(t[0] for t in times):.1f} to {max(t[1] for t in times):.1f} ps"
+    log(line)
+    history.append(line)
 
 # Report every element and branch
 rows = []

@@ -4,7 +4,7 @@ read_db $::env(OUT)/3_scan.odb
 read_sdc $::env(FLOW_DIR)/flow.sdc
 source $::env(FLOW_DIR)/rc.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  -clock $::env(CLOCK_ROUTE_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Estimate clock wires on the layer that carries the tree, not at the

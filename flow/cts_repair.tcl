@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/load.tcl
 read_db $::env(OUT)/objects/4_3_scan.odb
 source $::env(FLOW_DIR)/rc.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  -clock $::env(CLOCK_ROUTE_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set block [ord::get_db_block]

@@ -125,7 +125,10 @@ close $summary
 puts "eco: $violations violations after detailed route"
 write_db $::env(OUT)/objects/5_3_detail.odb
 
-# Report timing on extracted parasitics, read at each corner
+# Report timing on extracted parasitics, read at each corner, against the
+# flow's constraints: the memories' repair margin is taken off again
+unset_clock_uncertainty -hold \
+  [get_pins -of_objects [get_cells -filter "ref_name == fakeram7_2048x39"] -filter "lib_pin_name == clk"]
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(OUT)/objects/5_eco.spef
 read_spef -corner slow $::env(OUT)/objects/5_eco.spef
