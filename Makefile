@@ -94,8 +94,10 @@ views-publish:
 	cp $(addprefix $(OUT)/handoff/,$(HANDOFF_VIEWS)) handoff/
 
 # Emission latency by channel, mode and offset, on the RTL and the final netlist
+LATENCY_JOBS ?= 8
 latency: $(OUT)/6_final.gds
-	python3 scripts/latency_table.py --netlist $(OUT)/6_final.v --run-name "$(RUN)" --netlist-commit $(COMMIT)
+	python3 scripts/latency_table.py --netlist $(OUT)/6_final.v --run-name "$(RUN)" --netlist-commit $(COMMIT) \
+	  --netlist-ffts 0123 --netlist-guards 0123456 --netlist-jobs $(LATENCY_JOBS)
 
 # Memory access rate behind the memories' power in the sign-off configuration
 macro-activity:

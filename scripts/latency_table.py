@@ -268,6 +268,8 @@ parser.add_argument("--rtl-ffts", default="0123", help="FFT size codes swept on 
 parser.add_argument("--rtl-guards", default="0123456", help="guard fraction codes swept on the RTL")
 parser.add_argument("--netlist-ffts", default="0", help="FFT size codes swept on the netlist")
 parser.add_argument("--netlist-guards", default="06", help="guard fraction codes swept on the netlist")
+parser.add_argument("--netlist-jobs", type=int, default=1,
+                    help="netlist simulations run side by side, one FFT size and guard fraction each")
 parser.add_argument("--matches", type=int, default=2, help="matches in each case")
 parser.add_argument("--out", default="runs/latency.rst", help="table to write")
 parser.add_argument("--work", default="build/latency", help="folder for models, builds and logs")
@@ -280,6 +282,8 @@ for tool in ("verilator", "make", "git"):
         fail(f"tool {tool} not found on PATH")
 if args.matches < 1:
     fail("--matches must be at least 1")
+if args.netlist_jobs < 1:
+    fail("--netlist-jobs must be at least 1")
 rtl_ffts = codes(args.rtl_ffts, 4, "RTL FFT size")
 rtl_guards = codes(args.rtl_guards, 7, "RTL guard")
 netlist_ffts = codes(args.netlist_ffts, 4, "netlist FFT size")
@@ -317,9 +321,42 @@ flavours = sorted(set(re.findall(r"_ASAP7_75t_([A-Z]+)\b", netlist.read_text()))
 print(f"latency_table: netlist cells of flavours {' '.join(flavours)}", flush=True)
 netlist_models = kit_models(flavours, work / "models_netlist")
 netlist_binary, netlist_build_seconds = build("netlist", netlist_models + [netlist], netlist_out, args.timeout)
-plusargs = [f"+sweep_ffts={args.netlist_ffts}", f"+sweep_guards={args.netlist_guards}",
-            f"+sweep_matches={args.matches}"]
-netlist_lines, netlist_seconds = simulate("netlist", netlist_binary, plusargs, netlist_out, args.timeout)
+if args.netlist_jobs == 1:
+    plusargs = [f"+sweep_ffts={args.netlist_ffts}", f"+sweep_guards={args.netlist_guards}",
+                f"+sweep_matches={args.matches}"]
+    netlist_lines, netlist_seconds = simulate("netlist", netlist_binary, plusargs, netlist_out, args.timeout)
+else:
+    # One simulation for each FFT size and guard fraction, the largest first,
+    # so that the long ones start early; each writes a log of its own
+    pairs = sorted(((fft, guard) for fft in netlist_ffts for guard in netlist_guards), key=lambda pair: -pair[0])
+    results = {}
+    failures = []
+
+    def sweep_pair(pair):
+        fft, guard = pair
+        name = f"netlist {FFT_NAMES[fft]} {GUARD_NAMES[guard]}"
+        job_out = netlist_out / f"job_{fft}{guard}"
+        job_out.mkdir(parents=True, exist_ok=True)
+        plusargs = [f"+sweep_ffts={fft}", f"+sweep_guards={guard}", f"+sweep_matches={args.matches}"]
+        try:
+            results[pair] = simulate(name, netlist_binary, plusargs, job_out, args.timeout)[0]
+        except SystemExit:
+            failures.append(name)
+
+    start = time.monotonic()
+    pending = list(pairs)
+    running = []
+    while pending or running:
+        running = [thread for thread in running if thread.is_alive()]
+        while pending and len(running) < args.netlist_jobs:
+            thread = threading.Thread(target=sweep_pair, args=(pending.pop(0),))
+            thread.start()
+            running.append(thread)
+        time.sleep(1)
+    netlist_seconds = time.monotonic() - start
+    if failures:
+        fail(f"{len(failures)} netlist simulations failed: {', '.join(failures)}")
+    netlist_lines = [line for pair in pairs for line in results[pair]]
 netlist_cases, netlist_latency, netlist_bins = judge("netlist", netlist_lines, netlist_ffts, netlist_guards, args.matches)
 if netlist_latency != rtl_latency:
     fail(f"the netlist's latency of {netlist_latency} cycles differs from the RTL's {rtl_latency}")
@@ -387,7 +424,8 @@ text += [
     f"     - {len(netlist_cases)}",
     f"     - {netlist_count}",
     f"     - {netlist_latency}",
-    f"     - {netlist_build_seconds:.0f} s, {netlist_seconds:.0f} s",
+    f"     - {netlist_build_seconds:.0f} s, {netlist_seconds:.0f} s"
+    + (f" ({args.netlist_jobs} simulations side by side)" if args.netlist_jobs > 1 else ""),
     "",
 ]
 text += paragraph(
@@ -397,8 +435,11 @@ text += paragraph(
     "model ORs the new word into the old one. On the netlist every channel was swept at the three "
     f"offsets with {spoken_codes(FFT_NAMES, netlist_ffts)} symbols and "
     f"{'guard fraction' if len(netlist_guards) == 1 else 'guard fractions'} "
-    f"{spoken_codes(GUARD_NAMES, netlist_guards)}. The other modes were simulated on the RTL only, "
-    "because the netlist simulates at a few hundred cycles a second.")
+    f"{spoken_codes(GUARD_NAMES, netlist_guards)}"
+    + (". The netlist covers every mode that the RTL run covers."
+       if set(netlist_ffts) >= set(rtl_ffts) and set(netlist_guards) >= set(rtl_guards) else
+       ". The other modes were simulated on the RTL only, because the netlist simulates at a few "
+       "hundred cycles a second."))
 text += ["Results", "-------", ""]
 text += paragraph(
     "Each offset column gives the latency in core cycles that every match of that case showed. "
