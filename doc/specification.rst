@@ -1122,9 +1122,13 @@ Structure
 A BUFx24 root buffer stands at the core_clk pin. It drives the trunk and six chains. The
 trunk runs down the strip to the center of the strip's register region. The chains run
 down the strip and then along the north edge, the middle channel and the south edge to
-the outer pin channels, one each way, with an INVx13 inverter every 130 um. Each chain
-stage also drives a feed buffer, and the branches start at the feed buffers, which keeps
-their load off the chain.
+the outer pin channels, one each way, with an INVx13 inverter every 130 um. The four
+chains that run down the strip side by side keep 5 and 10 um apart: on neighbouring
+tracks each took its neighbours' coupling in extraction, up to 0.27 fF/um against
+0.15 fF/um alone. Each chain stage also drives a feed buffer, and the branches start at
+the feed buffers, which keeps their load off the chain. A chain whose last inverter
+leaves the clock true has no feed there: nothing follows that inverter, and the branches
+hang on it directly.
 
 The region holds the strip's registers without the outer hundredth on each side, about
 153 x 187 um. It is cut into 4 x 4 leaf regions of about 38 x 47 um. A BUFx24 node at the
@@ -1142,22 +1146,23 @@ clone stands at the centroid of its flops. The 18 clock gates that sit behind an
 gate keep that order. Each of their groups gets a clone of both gates, fed from a tap of
 its own two levels up the tree, which makes up for the second gate.
 
-The sinks outside the region form 32 groups: the 24 memory clock pins in 12 facing pairs,
+The sinks outside the region form 31 groups: the 24 memory clock pins in 12 facing pairs,
 which are driven by one BUFx24 at each pair's pins, the flops of the pin channels and the
 strip's edges by channel and height, and the lane cluster. Each group is fed from the
-nearest feed buffer by a branch with a repeater every 130 um.
+nearest feed by a branch with a repeater every 130 um. A group of flops has no buffer of
+its own: its gate-level cells hang on the branch, as in the region.
 
 Balance
 -------
 
 The common arrival is the latest that any group reaches with every cell at its fastest.
 On placement estimates at SS it is set by the memory pairs in the south corners, 570 um
-of chain from the pin. Two pad buffers then delay the region's tree, and each earlier
-branch or gate-level cell gets pads of about 20 ps. Each gate-level cell and group buffer
-is stepped along a ladder of slower sizes and thresholds toward the common arrival, in
-eight rounds of timing on placement estimates. A cell that turns back on its ladder stops
-there. The lane cluster's branch aims 70 ps ahead of the common arrival and never delays
-it. ``reports/4_cts.tree.txt`` of the build gives each gate-level cell's sinks and
+of chain from the pin. Each earlier gate-level cell, memory pair buffer or the region's
+tree as a whole gets pad buffers of 28 ps each (a BUFx24 driving one input at SS), no
+more than its lead. Each gate-level cell and pair buffer is then stepped along a ladder of
+slower sizes and thresholds toward the common arrival, in eight rounds of timing on
+placement estimates. A cell that turns back on its ladder stops there. The lane
+cluster's branch aims 35 ps ahead of the common arrival and never delays it. ``reports/4_cts.tree.txt`` of the build gives each gate-level cell's sinks and
 arrivals, and runs/route-3.rst keeps that table and the tree's picture.
 
 Insertion budget

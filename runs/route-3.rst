@@ -271,13 +271,70 @@ Sign-off groups run on the final layout
 
 ``signoff run signoff/fujara_sfn.toml --only lock,crossings,slack,clocks,electrical --out
 build/signoff/route3_timing``: lock PASS, crossings PASS (8 of 8, with the gating
-register of the register bundle named). The timing groups (slack, clocks, electrical)
-had not ended after 20 minutes when the session's time ran out, and were stopped; they
-were not judged on route-3.
+register of the register bundle named). The timing groups were stopped after 20 minutes
+in that session and judged in the whole run below.
+
+Whole sign-off run
+==================
+
+``signoff run signoff/fujara_sfn.toml --record -j 6`` on route-3's final layout (commit
+f1ed98d's files, the layout of f6a95c5's flow), in a separate checkout whose build folder
+held copies of the final database, GDS and synthesized netlist. It took 81 minutes beside
+the route-4 run. Verdict: SIGNOFF FAIL, 26 passed; slack, clocks and electrical failed,
+each only because route-2's pending rows no longer had anything failing under them
+("nothing fails under the pending row: remove the row"). Every judged item of those
+groups passed. runs/signoff.csv is this run's record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - route-2 (sign-off)
+     - route-3 (sign-off)
+   * - setup, core paths
+     - +10.6 ps
+     - +26.7 ps at SS
+   * - lane output setup
+     - met
+     - +8.7 ps SS, +3.3 ps TT, +1.2 ps FF (lane_data[0])
+   * - hold
+     - -18.9 ps at FF on 20 endpoints
+     - +2.9 ps at FF (a scan input of the rate loop), +9.0 TT, +14.9 SS
+   * - lane output hold
+     - -12.5 ps at SS
+     - +9.9 ps SS, +24.3 TT, +31.8 FF (lane_frame)
+   * - removal and recovery
+     - -8.0 ps at FF
+     - removal +19.8 ps at FF (presetn), recovery +105.4 ps at SS
+   * - slew
+     - one pin at 323.4 ps
+     - worst 293.4 ps at SS (limit 320)
+   * - core_clk port skew
+     - lane flops 73.9 ps ahead of the mean at SS
+     - 27.6 ps at SS, 11.2 TT, 13.3 FF (limit 50), the four registers of
+       [[timing.offset]] not held to the mean
+   * - clock slew
+     - met
+     - 34.4 ps at TT (limit 60)
+   * - DRC, LVS, IR drop
+     - pass
+     - pass (378 of 1,890 windows sampled), pass, pass
+   * - power
+     - 89.5 mW
+     - 94.8 mW at TT
+
+The flow's report after the ECO stage had shown hold at -8.1 ps on 7 memory inputs. That
+report was made in the repair's session, which still held the memories' extra 30 ps of
+hold uncertainty, so it judged them against 38 ps where the constraints ask 8 ps; the
+stage now takes that margin off before its report. Sign-off's hold at those inputs
+passed.
+
+The lane outputs sit in their window with 1.2 ps of setup at FF and 9.9 ps of hold at SS,
+the derates and the clock uncertainties included; the window leaves about 11 ps over the
+corners, and the lanes are near its middle.
 
 What was not run
 ================
 
-The whole sign-off run, and so the sign-off's DRC, LVS, IR drop and power on route-3,
-were not run; runs/signoff.csv and the sign-off rows of signoff/pending stay
-route-2's.
+The own layout targets stay as measured above: core_clk insertion at SS and skew at SS
+and FF miss, so route-3 is not the release layout. Its clock misses go to run route-4.

@@ -18,31 +18,35 @@ scaled down with ImageMagick. The clock tree of route-3 is drawn in runs/images/
 
 **Status: not signed off.** RTL freeze is declared at commit 0ab7dd6, and the outline is
 frozen with it (core 532.224 x 342.360 um, die 536.544 x 346.680 um, derived in the
-specification's floorplan section). The last whole sign-off run (route-2) ended SIGNOFF
-FAIL. Run route-3 rebuilt the back end to GDS with a designed clock tree, scan chains in
-clock leaf order and the new ECO stage, and the own checks ran on its final layout; no
-whole sign-off run has been made on it yet. Every miss is listed below and in
-signoff/pending.
+specification's floorplan section). Run route-3 rebuilt the back end to GDS with a
+designed clock tree, scan chains in clock leaf order and the ECO stage. Its whole
+sign-off run ended SIGNOFF FAIL only on route-2's pending rows, under which nothing
+failed any more; every judged item passed, and those rows are removed. The own layout
+targets still miss on route-3: core_clk insertion at SS and skew at SS and FF. Run
+route-4, with the tree's chains and branches reworked, is the next layout. Every miss is
+listed below and in signoff/pending.
 
 ## Targets and results
 
-Each figure names its run. route-2 is the whole sign-off run
-(`signoff run signoff/fujara_sfn.toml --record`) on the layout of commit 35a3ef4's flow
-(runs/route-2.rst). route-3 is the final layout of commit f6a95c5's flow (its stages up
-to routing are those of a228a6e), measured with the own checks (runs/route-3.rst). Bench, coverage and mutant figures come from
-route-2's run and were passed again by `make function` on commit b9b6da6.
+Each figure names its run. route-3 is the final layout of commit f6a95c5's flow (its
+stages up to routing are those of a228a6e), measured with the own checks
+(runs/route-3.rst); route-3 sign-off is the whole sign-off run
+(`signoff run signoff/fujara_sfn.toml --record`) on that layout with commit f1ed98d's
+files, whose figures are in runs/signoff.csv. route-2 is the earlier whole sign-off run
+on commit 35a3ef4's flow (runs/route-2.rst). Bench, coverage, mutant, equivalence and
+gate-simulation results passed again in route-3's sign-off run.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | throughput, all channels | at least 36.5 MS/s | 36.571 MS/s | bench workload |
 | throughput, slowest channel | at least 9.13 MS/s | 9.143 MS/s | bench workload |
 | emission latency | at most 19 cycles, equal at every offset and mode | 19 in every run, and in all 336 cases of the RTL sweep and 24 of the route-2 netlist | bench; runs/latency.rst |
-| bench runs | all pass, on RTL and on both netlists | 12 of 12 on the RTL; gatesim 24 of 24 | route-2 |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20) | route-2 |
-| coverage | 90% of lines and branches | 99.6% lines, 97.4% branches | route-2 |
-| equivalence and RTL match | proved | pass | route-2 |
-| setup, every mode and corner | no negative slack | route-2: met (worst +10.6 ps); route-3, flow's report after the ECO stage: +26.7 ps | route-2, route-3 |
-| hold and removal | no negative slack | route-2: -18.9 ps at FF (memory inputs), -12.5 ps lane output hold at SS, -8.0 ps reset removal at FF; route-3, flow's report: -36.7 ps on 148 endpoints after routing, -8.1 ps on 7 memory inputs after the ECO stage | route-2, route-3 |
+| bench runs | all pass, on RTL and on both netlists | 12 of 12 on the RTL; gatesim 24 of 24 (synthesized and final netlists) | route-3 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20) | route-3 sign-off |
+| coverage | 90% of lines and branches | 99.6% lines, 97.4% branches | route-3 sign-off |
+| equivalence and RTL match | proved | pass | route-3 sign-off |
+| setup, every mode and corner | no negative slack | route-3: met, +26.7 ps on core paths at SS, lane outputs +8.7 ps SS, +3.3 TT, +1.2 FF | route-3 sign-off |
+| hold and removal | no negative slack | route-3: met, hold +2.9 ps at FF, lane output hold +9.9 ps at SS, removal +19.8 ps at FF (route-2: -18.9, -12.5 and -8.0 ps) | route-3 sign-off |
 | core_clk skew, flops and macro clock pins | at most 80 ps | route-3: 80.1 ps SS (miss), 74.7 TT, 86.2 FF (miss); route-2: 148.0, 98.7, 76.8 | layout targets |
 | core_clk insertion | at most 350 ps | route-3: 367.9 ps SS (miss), 317.3 TT, 296.7 FF; route-2: 466.1, 357.9, 303.2 | layout targets |
 | fwd_clk arrival at its pin | at most 420 ps | route-3: 401.1 ps SS, 326.2 TT, 289.6 FF; route-2: 478.5 SS | layout targets |
@@ -55,20 +59,18 @@ route-2's run and were passed again by `make function` on commit b9b6da6.
 | placed cells | about 50,000 (requirements' estimate); about 94,000 (corrected plan, the specification's Floorplan, Size) | route-3: 88,914 without fill and taps (12,412 um2), from 83,457 synthesized; route-2: 110,957 | route-3, route-2 |
 | global route overflow | none | 0 | route-2, route-3 |
 | detailed route | no violation, in reasonable time | route-3: 0 violations, 2,830 s and 19.1 GB, and 0 again in the ECO stage (3,172 s, 22.9 GB); route-2: 7,935 s, 41.0 GB | route-3 |
-| DRC | no violation of a judged rule | 0 in the 378 windows sampled | route-2 |
-| LVS | pins on their nets | pass (pins traced; the kit has no LVS deck) | route-2 |
-| static IR drop | at most 3% per rail | VDD 1.01%, VSS 0.87% | route-2 |
-| power | reported | 89.5 mW at TT over the workload (sign-off), of which 67.7 mW is the memory Liberty's clock-pin power at every edge; 21.9 mW with the memories at 3 mW per access cycle scaled by their 0.74% access rate (an estimate) | route-2 |
+| DRC | no violation of a judged rule | 0 in the 378 windows sampled | route-3 sign-off |
+| LVS | pins on their nets | pass (pins traced; the kit has no LVS deck) | route-3 sign-off |
+| static IR drop | at most 3% per rail | route-3: VDD 1.65%, VSS 2.23%, both worst at the clock root's first chain inverters by the north pin (route-2: 1.01%, 0.87%) | route-3 sign-off |
+| power | reported | route-3: 94.8 mW at TT over the workload (sign-off); in route-2 (89.5 mW) 67.7 mW of it was the memory Liberty's clock-pin power at every edge, with the memories at 3 mW per access cycle scaled by their 0.74% access rate (an estimate) | route-3 sign-off, route-2 |
 | scan flush | every chain | route-3 final netlist: 8 chains, 11,997 flops, pass | `make scan-flush` |
 | four-state after reset | no unknown control output, scan_out included | pass on the RTL and on route-3's final netlist, scan_out judged | `make four-state`, `make four-state-netlist` |
 | lane skew report | each lane within +-60 ps at SS and FF, lane to lane at most 40 ps | route-3: PASS, -28.4 ps SS, -12.7 ps FF, 2.6 and 1.2 ps lane to lane (handoff/lane_skew.txt) | `make lane-report` |
 | floorplan and scan rules | pass | route-3: pass (placed database) | `make check_floorplan` |
-| sign-off | SIGNOFF PASS | route-2: SIGNOFF FAIL (24 passed; failed: crossings, slack, clocks, electrical); not yet run on route-3 | route-2 |
+| sign-off | SIGNOFF PASS | route-3: SIGNOFF FAIL, 26 passed; slack, clocks and electrical failed only on route-2's pending rows, under which nothing failed any more (rows now removed); every judged item passed | route-3 sign-off |
 
 ## Open items
 
-- **Whole sign-off on route-3** has not been run; runs/signoff.csv and the sign-off
-  rows of signoff/pending are still route-2's.
 - **core_clk insertion at SS** is 367.9 ps (limit 350): the memory pairs and pin-channel
   flops in the far corners sit at the end of 570 um of inverter chain from the north pin.
   **core_clk skew** is 86.2 ps at FF and 80.1 ps at SS (limit 80): the wire-heavy chains to the far corners
@@ -77,15 +79,18 @@ route-2's run and were passed again by `make function` on commit b9b6da6.
   balancing at both corners).
 - **ECO stage.** Routing only the changed nets on a routed database made the router route
   every net again over the kept wires (over two million violations halfway through its
-  first pass, in two tries). The stage now routes every net again from the global routes
-  after its repair. On route-3 it took hold from -36.7 ps on 148 endpoints to -8.1 ps on
-  7 memory inputs (flow's report), which the rerouting moved after the repair; a second
-  round or a repair on the new wires is next.
-- **IR drop share.** VDD drops 1.01% (7.0 mV) from the M9 pins in route-2, just over the
-  1% that the specification gives the block of the 3% limit; the limit itself is met.
+  first pass, in two tries). The stage therefore routes every net again from the global
+  routes after its repair, which costs a full detailed route (53 minutes on route-3).
+  The -8.1 ps that its report showed on route-3's memory inputs was judged against the
+  repair's extra 30 ps of memory margin, which the report still held; sign-off's hold
+  there passed, and the stage now reports without that margin.
+- **IR drop share.** In route-3's sign-off run VDD drops 1.65% (11.6 mV) and VSS 2.23%
+  (15.6 mV) from the M9 pins, both worst at the first inverters of the clock chains, which
+  stand together by the north core_clk pin; route-2 had 1.01% and 0.87%. The limit of 3%
+  is met; the 1% that the specification gives the block of it is not.
 - **DRC sampling.** The sign-off command runs the deck on a fifth of the die's windows
   (378 of 1,890) in each run; other windows are drawn with `--seed`.
-- **Hand-off views** in handoff/ are route-2's; they are written again from the release
+- **Hand-off views** in handoff/ are route-3's; they are written again from the release
   layout by `make views` and `make views-publish`.
 - **Model and RTL differ in untested corner cases** (documented in the specification's
   verification section): a first or relock PPS edge within 128 cycles of a snap, the
