@@ -28,7 +28,8 @@ CTS_INPUTS    = $(OUT)/3_scan.odb flow/cts.tcl flow/clock_tree.py flow/scan_stit
   flow/load.tcl flow/rc.tcl flow/report.tcl flow/flow.sdc $(FUNC_SDC)
 ROUTE_INPUTS  = $(OUT)/4_cts.odb flow/route.tcl flow/load.tcl flow/rc.tcl flow/report.tcl flow/flow.sdc $(FUNC_SDC)
 ECO_INPUTS    = $(OUT)/5_route.odb flow/eco.tcl flow/load.tcl flow/rc.tcl flow/report.tcl flow/flow.sdc $(FUNC_SDC)
-FINISH_INPUTS = $(OUT)/5_eco.odb flow/finish.tcl flow/scan_stitch.py flow/load.tcl $(PLATFORM_DIR)/KLayout/asap7.lyt
+FINISH_INPUTS = $(OUT)/5_eco.odb flow/lane_trim.py flow/lane_trim.tcl scripts/corner_timing.tcl $(FUNC_SDC) \
+  flow/finish.tcl flow/scan_stitch.py flow/load.tcl $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 $(OUT)/keys/scan.key: $(OUT)/3_place.odb FORCE
 	$(call backend_key,$(SCAN_INPUTS),Design Synthesis Floorplan,Scan)
@@ -93,8 +94,15 @@ $(OUT)/5_eco.odb: $(OUT)/keys/eco.key
 	$(MEASURE) $(OUT)/logs/5_3_eco.time $(OPENROAD) -log $(OUT)/logs/5_3_eco.log flow/eco.tcl
 	@tail -1 $(OUT)/logs/5_3_eco.time
 
-# Fill, database, DEF, netlist and GDS
+# Lane trim, fill, database, DEF, netlist and GDS
 $(OUT)/6_final.gds: $(OUT)/keys/finish.key
+	@echo "finish: lane trim on fwd_clk's path, one corner a session"
+	$(MEASURE) $(OUT)/logs/6_lane_trim.time python3 flow/lane_trim.py --db $(OUT)/5_eco.odb \
+	  --spef $(OUT)/objects/5_eco.spef --sdc $(FUNC_SDC) --platform-dir $(PLATFORM_DIR) \
+	  --out-db $(OUT)/objects/5_4_trim.odb --report $(OUT)/reports/6_lane_trim.txt \
+	  --work $(OUT)/objects/lane_trim --jobs $(LANE_TRIM_JOBS) > $(OUT)/logs/6_lane_trim.log 2>&1 \
+	  || { tail -5 $(OUT)/logs/6_lane_trim.log; exit 1; }
+	@grep "lane_trim: chosen" $(OUT)/logs/6_lane_trim.log; tail -1 $(OUT)/logs/6_lane_trim.time
 	@echo "finish: fill, final views and GDS"
 	@mkdir -p -m 700 $(OUT)/objects/display
 	$(PICTURE_ENV) $(MEASURE) $(OUT)/logs/6_finish.time $(OPENROAD) -log $(OUT)/logs/6_finish.log flow/finish.tcl
@@ -109,5 +117,5 @@ $(OUT)/6_final.gds: $(OUT)/keys/finish.key
 	@tail -1 $(OUT)/logs/6_gds.time
 
 backend_times:
-	@for stage in 3_scan 4_1_cluster 4_2_tree 4_3_scan 4_4_repair 5_1_global 5_2_detail 5_3_eco 6_finish 6_gds; do \
+	@for stage in 3_scan 4_1_cluster 4_2_tree 4_3_scan 4_4_repair 5_1_global 5_2_detail 5_3_eco 6_lane_trim 6_finish 6_gds; do \
 	  test -f $(OUT)/logs/$$stage.time && printf '%-10s %s\n' $$stage "$$(tail -1 $(OUT)/logs/$$stage.time)"; done; true

@@ -1,5 +1,5 @@
 # Final views of fujara_sfn
-read_db $::env(OUT)/5_eco.odb
+read_db $::env(OUT)/objects/5_4_trim.odb
 set reports $::env(OUT)/reports
 set platform $::env(PLATFORM_DIR)
 

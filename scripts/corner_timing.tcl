@@ -43,6 +43,22 @@ if {$block eq "NULL" || [$block getName] ne "fujara_sfn"} {
   error "$::script_name: $::env(DB) holds no fujara_sfn block"
 }
 
+# Cells given other masters of the same footprint by the sourcing script
+# (swaps: a list of instance and master names), before anything is timed
+if {[info exists ::swaps]} {
+  foreach {name master_name} $::swaps {
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "$::script_name: cannot give $name the master $master_name"
+    }
+    $inst setDoNotTouch 0
+    if {![$inst swapMaster $master]} {
+      error "$::script_name: $name does not take the master $master_name"
+    }
+  }
+}
+
 # Rename cells that share a name with a net. OpenSTA's SPEF reader takes a
 # node such as memory_clock_0:34 for a pin of the cell memory_clock_0 and
 # drops it, which leaves that net's parasitics cut apart. A run-time copy of
@@ -116,10 +132,13 @@ if {[dict size $renamed] > 0} {
   set spef $copy_name
 }
 
-# Read the constraints at nominal delay
+# Read the constraints at nominal delay, or with the SDC's derates where the
+# sourcing script sets keep_derates (sign-off's view of the slack)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-unset_timing_derate
+if {![info exists ::keep_derates] || !$::keep_derates} {
+  unset_timing_derate
+}
 set_propagated_clock [all_clocks]
 
 # Read the parasitics, and refuse any net that they leave cut apart
