@@ -1170,7 +1170,8 @@ Insertion budget
 
 The tree stage's estimates at SS are below, nominal (the 5% derate taken out), with wires
 on placement estimates at M6's resistance and capacitance, because the clock nets are
-routed on M5 to M7. The figures are those of run route-3.
+routed on M6 and M7. The figures are those of run route-4, for the latest strip flop,
+the south-west memory pair and the lane cluster.
 
 .. list-table::
    :header-rows: 1
@@ -1185,53 +1186,51 @@ routed on M5 to M7. The figures are those of run route-3.
      - 10.6 ps
      - 10.6 ps
    * - Root buffer at the pin
-     - 33.8
-     - 33.8
-     - 33.8
-   * - Trunk wire and two pads
-     - 77.9
+     - 35.7
+     - 35.7
+     - 35.7
+   * - Trunk wire and first node
+     - 60.3
      - none
      - none
-   * - Two levels of nodes
-     - 79.5
+   * - Second node
+     - 52.0
      - none
      - none
    * - Tap
-     - 45.6
+     - 45.5
      - none
      - none
    * - Chain: six inverters for the memories, four for the lanes
      - none
-     - 241.1
-     - 181.8
+     - 236.4
+     - 179.2
    * - Feed buffer
      - none
-     - 22.9
-     - 36.9
-   * - Pad at the gate level
-     - 40.6
+     - none (true chain end)
+     - 36.3
+   * - Two pads at the gate level
+     - 61.3
      - none
      - none
    * - Gate-level cell, or the pair's and the cluster's buffer
-     - 26.5
-     - 29.9
-     - 25.7
+     - 35.3
+     - 31.7
+     - 25.4
    * - Leaf buffer and pin wire
-     - 27.3
+     - 28.5
      - 9.2
      - 0.1
    * - Arrival
-     - 341.8
-     - 347.4
-     - 288.9
+     - 329.1
+     - 323.5
+     - 287.2
 
-The limit is 350 ps, so the far memory pairs set the insertion with little to spare on
-estimates. The register spread comes from the ladder's steps, within 40 ps over the flops
-and memories without the lane cluster. On route-3's final layout the tree misses
-twice: the far corners arrive at 367.9 ps at SS, and the spread is 80.1 ps at SS and
-86.2 ps at FF,
-because the wire-heavy chains scale less from SS to FF than the cell-heavy strip tree.
-Both are open (runs/route-3.rst).
+The limit is 350 ps. The strip's latest flops sit a few ps above the common arrival,
+where the ladders' steps leave them. On route-4's final layout the far corners arrive
+within 3 ps of these estimates now that the chains keep apart: insertion 326.7 ps at SS,
+260.0 at TT and 236.9 at FF, and skew 70.2, 46.9 and 46.3 ps (runs/route-4.rst). The
+spread at SS is the lane cluster's lead (below) against the latest flops.
 
 Lane cluster
 ------------
@@ -1246,8 +1245,9 @@ must arrive within about 290 ps to keep fwd_clk within 420 ps. That is earlier t
 common arrival of the rest of the tree, so the cluster's leaf is fed ahead of it. The
 three launch flops and the divider are listed under [[timing.offset]] in the sign-off
 configuration as registers clocked apart for pin timing: the lanes are timed against
-fwd_clk at the pin and not against the mean arrival. The leaf is about 60 ps ahead of the
-common arrival, which keeps every register within the skew limit of 80 ps.
+fwd_clk at the pin and not against the mean arrival. The leaf aims 35 ps ahead of the
+common arrival and sits about 40 ps ahead of the latest registers at SS on the routed
+layout, which keeps every register within the skew limit of 80 ps.
 
 Lane window
 -----------
@@ -1281,6 +1281,17 @@ gave the data 22.6 ps early at SS and 9.9 ps early at FF at the tree stage of ro
 inside both windows. The lanes lie within D_max - D_min of each other, well within 40 ps.
 The routed figures come from the sign-off timing of the lane ports and from the lane
 skew report below.
+
+With derates and uncertainties the window left over the corners is only about 11 ps, and
+the routed tree moves the lanes in it by a few ps from run to run, because the leaf's
+falling edge (the divider's) and rising edge (the lanes') arrive apart by an amount that
+the tree's last stages set. The finish stage therefore trims x on the routed layout
+(flow/lane_trim.py): it gives the cells of fwd_clk's path slower threshold flavours of
+the same footprint, each candidate timed one corner a session with the derates as
+sign-off times it, and keeps the candidate with the highest worst lane slack over SS, TT
+and FF. A slower flavour delays fwd_clk about three times as much at SS as at FF. On
+route-4 it chose the inverter at L, the delay buffer at R and the output buffer at L,
+for a worst lane slack of +1.51 ps (output setup at FF) and +1.81 ps of output hold at SS.
 
 Lane skew report
 ~~~~~~~~~~~~~~~~

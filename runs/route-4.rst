@@ -1,0 +1,225 @@
+======================================================================
+route-4: clock chains apart, lighter far branches, the lanes trimmed
+======================================================================
+
+Run route-4 rebuilds the back end from the lane cluster on, from route-3's placed and
+stitched database (RTL 0ab7dd6), with the flow of commit 86d1d33 up to the ECO stage and
+of commit bb4cfae for the finish stage, which adds the lane trim. Every stage ran with
+``make`` on 4 threads.
+
+What route-3 left and what changed
+==================================
+
+Route-3's final layout missed core_clk insertion at SS (367.9 ps, limit 350) and skew at
+SS and FF (80.1 and 86.2 ps, limit 80). The skew was the far south memory pairs and
+pin-channel flops against the lane cluster, the earliest leaf; the insertion was the same
+far sinks. The extracted paths to them (route-3's final database with its SPEF, SS alone)
+showed three causes:
+
+- The four chains that run down the strip from the north pin lay on neighbouring M7
+  tracks. The first 130 um stage of the south-west chain carried 34.7 fF of wire
+  (0.27 fF/um) against 23.3 fF (0.18 fF/um) on the next stage with one neighbour and
+  0.15 fF/um for M7 alone, and took 91 ps against 46 ps on placement estimates. This
+  coupling is what the estimates missed: route-3's far sinks came 20 to 23 ps later
+  extracted than estimated, its strip tree nearly on time.
+- A chain whose last inverter leaves the clock true still ended in a feed buffer that
+  drove nothing but the memory pair's buffer (23 ps at SS), and each pin-channel group
+  had a group buffer ahead of its gate-level cells (15 to 35 ps).
+- The balance counted a pad buffer as 20 ps where it takes 28 ps at SS, so the two pads
+  ahead of the strip's tree overshot the common arrival, and the gate-level cells already
+  at their fastest ended at 345 ps against a target of 335 ps.
+
+The tree stage (flow/clock_tree.py) now keeps the four chains' vertical runs 5 and 10 um
+apart (CLOCK_CHAIN_APART_UM), lets branches hang directly on a true chain end, hangs a
+group's gate-level cells on its branch and balances them one by one, counts a pad at
+28 ps (CLOCK_PAD_PS) and aims the lane leaf 35 ps ahead of the common arrival (was 70).
+One setting, CLOCK_ROUTE_MIN_LAYER (M6), now names the clocks' lowest layer at every stage.
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - peak memory
+     - result
+   * - lane cluster and reset synchronizers
+     - 49 s
+     - 1.9 GB
+     - as in route-3
+   * - clock trees
+     - 327 s
+     - 2.4 GB
+     - common arrival 313.5 ps, set by the south-east memory pair (route-3: 335.0 ps);
+       core_clk 274.6 to 322.1 ps at SS and 201.3 to 244.6 ps at FF on placement
+       estimates (route-3: 276.1 to 345.1 ps at SS)
+   * - scan chains by clock leaf
+     - 72 s
+     - 1.7 GB
+     - 128 to 151 leaf changes a core chain; every chain ends on a flop that the
+       resets clear
+   * - setup and hold repair
+     - 148 s
+     - 2.6 GB
+     - 619 hold buffers (route-3: 546); setup -0.0 ps, hold +4.0 ps at the flow's margins
+   * - global route and repair
+     - 274 s
+     - 3.7 GB
+     - no overflow, 7.1% of the tracks; 95 hold buffers and 44 from the slew and setup
+       repairs; setup +0.8 ps, hold +5.0 ps
+   * - detailed route
+     - 2,945 s
+     - 19.0 GB
+     - 0 violations
+   * - ECO stage
+     - 3,059 s
+     - 22.9 GB
+     - 182 hold endpoints, 175 hold buffers, 1 slew buffer, 1 delay cell; every net
+       routed again, 0 violations
+   * - lane trim
+     - 318 s
+     - 1.7 GB
+     - inverter L, delay buffer R, output buffer L on fwd_clk's path (below)
+   * - finish and GDS
+     - 61 s and 30 s
+     - 4.7 GB
+     - chain trace passed
+
+Routed database, before the ECO stage
+=====================================
+
+The flow's timing after detailed routing, both corners loaded: core_clk setup +16.0 ps,
+hold -13.3 ps on 95 endpoints. ``scripts/layout_targets.py`` on ``5_route.odb`` with its
+SPEF, one corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - SS
+     - TT
+     - FF
+     - route-3 at this stage (SS, TT, FF)
+   * - core_clk skew
+     - 68.7 ps
+     - 46.0 ps
+     - 48.2 ps
+     - 78.3, 75.1, 86.5 ps
+   * - core_clk insertion
+     - 325.2 ps
+     - 259.2 ps
+     - 237.6 ps
+     - 367.6, 317.2, 296.6 ps
+   * - fwd_clk at its pin
+     - 363.5 ps
+     - 290.1 ps
+     - 254.4 ps
+     - 402.3, 327.5, 290.9 ps
+   * - worst lane skew to fwd_clk
+     - -22.3 ps
+     - -11.8 ps
+     - -7.3 ps
+     - -28.1, -17.5, -12.3 ps
+
+The far sinks now arrive within 3 ps of their estimates (322.1 estimated, 325.2
+extracted at SS), so the chains' coupling was the whole of route-3's gap. The earliest
+register is the lane cluster at 256.5 ps at SS, the latest a strip flop of the Farrow
+interpolator.
+
+The lanes moved 6 ps toward the setup edge of their window. Timed as sign-off times them
+(one corner a session, the SDC's derates kept), output setup read -2.7 ps at FF and
+-0.9 ps at TT with 16.2 ps of output hold at SS; route-3's sign-off run had +1.2 ps at FF
+and +9.9 ps at SS. The lane flops launch on core_clk's rising edge and the fwd_clk divider
+on its falling edge, from one leaf, and the falling edge at that leaf now arrives 44 ps
+ahead of the rising one at FF: the chain stages that drive long wires rise more slowly
+than they fall.
+
+Lane trim
+=========
+
+The finish stage now starts with flow/lane_trim.py. It times each cell of fwd_clk's path
+alone at each slower threshold flavour of the same footprint (no wire changes), one
+corner a session with the derates, predicts the combinations from those single effects,
+times the best three as they are and keeps the best. Its report is
+``reports/6_lane_trim.txt``. On the ECO stage's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - candidate
+     - worst lane slack
+     - SS setup, hold
+     - TT setup, hold
+     - FF setup, hold
+   * - as routed
+     - -2.43 ps
+     - +5.22, +16.03
+     - -0.64, +29.83
+     - -2.43, +36.71
+   * - chosen: inverter INVx2 SL to L, delay buffer BUFx2 L to R, output buffer BUFx4
+       SL to L (predicted +1.53 ps)
+     - +1.51 ps
+     - +16.71, +1.81
+     - +6.65, +22.60
+     - +1.51, +32.89
+
+A slower flavour delays fwd_clk about three times as much at SS as at FF, so the window
+that the trim can share between FF setup and SS hold is about 3 ps here. The divider flop
+alone at L gave +1.52 ps at FF but -0.29 ps of hold at SS.
+
+Final layout
+============
+
+The final layout holds 88,985 cells without fill and taps, 891 of them hold or ECO delay
+cells. ``make layout-targets`` (commit bb4cfae):
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - SS
+     - TT
+     - FF
+     - limit
+     - route-3 (SS, TT, FF)
+   * - core_clk skew
+     - 70.2 ps
+     - 46.9 ps
+     - 46.3 ps
+     - 80 ps
+     - 80.1, 74.7, 86.2 ps
+   * - core_clk insertion
+     - 326.7 ps
+     - 260.0 ps
+     - 236.9 ps
+     - 350 ps
+     - 367.9, 317.3, 296.7 ps
+   * - fwd_clk at its pin
+     - 377.2 ps
+     - 296.9 ps
+     - 257.8 ps
+     - 420 ps
+     - 401.1, 326.2, 289.6 ps
+   * - worst lane skew to fwd_clk
+     - -36.0 ps
+     - -19.0 ps
+     - -11.2 ps
+     - +-60 ps at SS and FF
+     - -28.4, -17.9, -12.7 ps
+   * - lane to lane
+     - 2.6 ps
+     - 1.7 ps
+     - 1.2 ps
+     - 40 ps
+     - 2.6, 1.7, 1.2 ps
+
+Utilization 51.7%, SLVT share 2.4% (2,100 of 88,985). Every layout target passes at
+every corner.
+
+The other own checks on the final layout, each through its make target:
+
+- ``make scan-flush``: PASS, 8 chains, 11,997 flops.
+- ``make four-state-netlist``: PASS, scan_out judged.
+- ``make check_floorplan``: PASS.
