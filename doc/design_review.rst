@@ -178,8 +178,9 @@ it leaves out, is listed under Verification in the specification.
      - A designed tree (flow/clock_tree.py): root buffer at the pin, a quad tree over
        the strip, clock gates at the gate level with clones per region, branches from
        six inverter chains, and an insertion budget by segment in the specification.
-     - Tree stage of route-3 (runs/route-3.rst); ``make layout-targets`` on the routed
-       layout
+     - route-3 (runs/route-3.rst): 466 to 368 ps at SS; route-4 with T10
+       (runs/route-4.rst): ``make layout-targets`` passes, 326.7 ps and 70.2 ps of skew at
+       SS
    * - T2
      - The tree's spread and a hold margin of 20 ps on every endpoint cost 22,731 hold
        buffers in route-2, 20% of the cells, most on scan shift paths.
@@ -195,14 +196,16 @@ it leaves out, is listed under Verification in the specification.
      - Redesign
      - The lane leaf is fed ahead on purpose and the three launch flops and the divider
        are listed under [[timing.offset]] with that reason; the specification says so.
-     - Sign-off clocks check on the next whole run
+     - route-3's whole sign-off run: core_clk port skew 27.6 ps at SS (limit 50), the
+       four listed registers not held to the mean
    * - T4
      - x came out 47 ps at SS instead of the designed 24 ps, because the divider's
        falling-edge latency adds 23 ps; the lane outputs missed hold at SS by 12.5 ps.
      - Blocking
      - An SLVT cluster with a BUFx2_L delay buffer: the data lead fwd_clk by 22.6 ps at
        SS and 9.9 ps at FF at the tree stage, inside the window.
-     - ``make lane-report`` and the sign-off lane timing on the routed layout
+     - route-3's whole sign-off run: output hold +9.9 ps at SS, output setup +1.2 ps at
+       FF; route-4 with T11
    * - T5
      - The flow had no stage after detailed routing, so hold misses that routing opened
        (memory inputs at FF, -18.9 ps) and the reset's removal at FF stayed in the layout.
@@ -210,7 +213,7 @@ it leaves out, is listed under Verification in the specification.
      - An ECO stage on the routed database (flow/eco.tcl): hold and slew repair on
        extracted parasitics, delay cells at endpoints left over, and the changed nets
        routed again. It is part of ``make signoff``.
-     - runs/route-3.rst
+     - route-3's whole sign-off run: hold +2.9 ps at FF, removal +19.8 ps at FF
    * - T6
      - Chains 1 to 5 of route-2 ended on flops that no reset clears, so scan_out was
        unknown after reset in functional mode, and the four-state check left scan_out
@@ -241,3 +244,32 @@ it leaves out, is listed under Verification in the specification.
        with the lane report within 3 ps, and [[rebuilt]] compares committed views with
        built ones.
      - ``make views`` (route-2: 2.0 ps at SS, 0.2 ps at FF)
+   * - T10
+     - On route-3's final layout the four clock chains that run down the strip lay on
+       neighbouring M7 tracks and took each other's coupling (0.27 fF/um against 0.15),
+       so the far sinks came 20 to 23 ps later than estimated and core_clk missed
+       insertion at SS (367.9 ps) and skew at SS and FF (80.1, 86.2 ps). A feed buffer
+       behind a true chain end, a group buffer ahead of each pin-channel group and pads
+       counted at 20 ps instead of 28 added the rest.
+     - Blocking
+     - The chains keep 5 and 10 um apart, a true chain end feeds its branches directly,
+       a group's gate-level cells hang on the branch, a pad counts 28 ps.
+     - route-4: far sinks within 3 ps of their estimate; ``make layout-targets`` passes
+       at SS, TT and FF
+   * - T11
+     - The lanes' place in their window moves by several ps with the tree's last stages,
+       because the lane flops take the leaf's rising edge and the divider its falling
+       one; on route-4 as routed, output setup read -2.43 ps at FF with 16.0 ps of hold
+       at SS, timed as sign-off times it.
+     - Blocking
+     - A lane trim at the finish stage (flow/lane_trim.py) chooses threshold flavours of
+       the same footprint for fwd_clk's path cells from per-corner timing with the
+       derates.
+     - route-4: +1.51 ps at FF, +1.81 ps at SS (reports/6_lane_trim.txt); the whole
+       sign-off run on route-4
+   * - T12
+     - The ECO stage's own timing report kept the memories' 30 ps hold repair margin and
+       showed -8.1 ps on memory inputs that sign-off passed.
+     - Minor
+     - The stage takes that margin off before its report.
+     - route-4's ECO report: hold +0.5 ps

@@ -12,9 +12,9 @@ fakeram7_2048x39 macros.
 
 ![final layout](runs/images/final.png)
 
-*Final layout of run route-2 (die 536.5 x 346.7 um): 24 macros in two rows, the logic
+*Final layout of run route-4 (die 536.5 x 346.7 um): 24 macros in two rows, the logic
 in the central strip, fill hidden. The picture is written by the finish stage and
-scaled down with ImageMagick. The clock tree of route-3 is drawn in runs/images/tree.png.*
+scaled down with ImageMagick. The clock tree of route-4 is drawn in runs/images/tree.png.*
 
 **Status: not signed off.** RTL freeze is declared at commit 0ab7dd6, and the outline is
 frozen with it (core 532.224 x 342.360 um, die 536.544 x 346.680 um, derived in the
@@ -47,36 +47,42 @@ gate-simulation results passed again in route-3's sign-off run.
 | equivalence and RTL match | proved | pass | route-3 sign-off |
 | setup, every mode and corner | no negative slack | route-3: met, +26.7 ps on core paths at SS, lane outputs +8.7 ps SS, +3.3 TT, +1.2 FF | route-3 sign-off |
 | hold and removal | no negative slack | route-3: met, hold +2.9 ps at FF, lane output hold +9.9 ps at SS, removal +19.8 ps at FF (route-2: -18.9, -12.5 and -8.0 ps) | route-3 sign-off |
-| core_clk skew, flops and macro clock pins | at most 80 ps | route-3: 80.1 ps SS (miss), 74.7 TT, 86.2 FF (miss); route-2: 148.0, 98.7, 76.8 | layout targets |
-| core_clk insertion | at most 350 ps | route-3: 367.9 ps SS (miss), 317.3 TT, 296.7 FF; route-2: 466.1, 357.9, 303.2 | layout targets |
-| fwd_clk arrival at its pin | at most 420 ps | route-3: 401.1 ps SS, 326.2 TT, 289.6 FF; route-2: 478.5 SS | layout targets |
-| lane skew to fwd_clk at the pins | within +-60 ps at SS and FF | route-3: -28.4 ps SS, -12.7 ps FF; route-2: -46.8, -24.3 | layout targets, lane report |
-| lane to lane | at most 40 ps | route-3: 2.6 ps SS, 1.2 ps FF | layout targets |
-| hold buffers | a small fraction of route-2's 22,731 | route-3: the hold repairs report 546 inserted after the tree, 109 at global route and 120 in the ECO stage; the final layout holds 896 cells whose names start with hold | runs/route-3.rst |
-| SLVT share | at most 35% of cells | route-3: 2.4% (2,095 of 88,914) | layout targets |
-| utilization | 52% | route-3: 51.7% | layout targets |
+| core_clk skew, flops and macro clock pins | at most 80 ps | route-4: 70.2 ps SS, 46.9 TT, 46.3 FF; route-3: 80.1, 74.7, 86.2; route-2: 148.0, 98.7, 76.8 | layout targets |
+| core_clk insertion | at most 350 ps | route-4: 326.7 ps SS, 260.0 TT, 236.9 FF; route-3: 367.9, 317.3, 296.7; route-2: 466.1, 357.9, 303.2 | layout targets |
+| fwd_clk arrival at its pin | at most 420 ps | route-4: 377.2 ps SS, 296.9 TT, 257.8 FF; route-2: 478.5 SS | layout targets |
+| lane skew to fwd_clk at the pins | within +-60 ps at SS and FF | route-4: -36.0 ps SS, -11.2 ps FF; route-2: -46.8, -24.3 | layout targets, lane report |
+| lane to lane | at most 40 ps | route-4: 2.6 ps SS, 1.2 ps FF | layout targets |
+| hold buffers | a small fraction of route-2's 22,731 | route-4: the hold repairs report 619 inserted after the tree, 95 at global route and 175 in the ECO stage; the final layout holds 891 hold and ECO delay cells | runs/route-4.rst |
+| SLVT share | at most 35% of cells | route-4: 2.4% (2,100 of 88,985) | layout targets |
+| utilization | 52% | route-4: 51.7% | layout targets |
 | aspect | 1.6:1 | 1.555:1 core, 1.548:1 die (deviation, see the specification) | floorplan |
-| placed cells | about 50,000 (requirements' estimate); about 94,000 (corrected plan, the specification's Floorplan, Size) | route-3: 88,914 without fill and taps (12,412 um2), from 83,457 synthesized; route-2: 110,957 | route-3, route-2 |
-| global route overflow | none | 0 | route-2, route-3 |
-| detailed route | no violation, in reasonable time | route-3: 0 violations, 2,830 s and 19.1 GB, and 0 again in the ECO stage (3,172 s, 22.9 GB); route-2: 7,935 s, 41.0 GB | route-3 |
+| placed cells | about 50,000 (requirements' estimate); about 94,000 (corrected plan, the specification's Floorplan, Size) | route-4: 88,985 without fill and taps, from 83,457 synthesized; route-2: 110,957 | route-4, route-2 |
+| global route overflow | none | 0 | route-2, route-3, route-4 |
+| detailed route | no violation, in reasonable time | route-4: 0 violations, 2,945 s and 19.0 GB, and 0 again in the ECO stage (3,059 s, 22.9 GB); route-2: 7,935 s, 41.0 GB | route-4 |
 | DRC | no violation of a judged rule | 0 in the 378 windows sampled | route-3 sign-off |
 | LVS | pins on their nets | pass (pins traced; the kit has no LVS deck) | route-3 sign-off |
 | static IR drop | at most 3% per rail | route-3: VDD 1.65%, VSS 2.23%, both worst at the clock root's first chain inverters by the north pin (route-2: 1.01%, 0.87%) | route-3 sign-off |
 | power | reported | route-3: 94.8 mW at TT over the workload (sign-off); in route-2 (89.5 mW) 67.7 mW of it was the memory Liberty's clock-pin power at every edge, with the memories at 3 mW per access cycle scaled by their 0.74% access rate (an estimate) | route-3 sign-off, route-2 |
-| scan flush | every chain | route-3 final netlist: 8 chains, 11,997 flops, pass | `make scan-flush` |
-| four-state after reset | no unknown control output, scan_out included | pass on the RTL and on route-3's final netlist, scan_out judged | `make four-state`, `make four-state-netlist` |
-| lane skew report | each lane within +-60 ps at SS and FF, lane to lane at most 40 ps | route-3: PASS, -28.4 ps SS, -12.7 ps FF, 2.6 and 1.2 ps lane to lane (handoff/lane_skew.txt) | `make lane-report` |
-| floorplan and scan rules | pass | route-3: pass (placed database) | `make check_floorplan` |
+| scan flush | every chain | route-4 final netlist: 8 chains, 11,997 flops, pass | `make scan-flush` |
+| four-state after reset | no unknown control output, scan_out included | pass on the RTL and on route-4's final netlist, scan_out judged | `make four-state`, `make four-state-netlist` |
+| lane skew report | each lane within +-60 ps at SS and FF, lane to lane at most 40 ps | route-4: PASS, -36.0 ps SS, -11.2 ps FF, 2.6 and 1.2 ps lane to lane (handoff/lane_skew.txt) | `make lane-report` |
+| hand-off models against the lane report | within a few ps (the check's tolerance: 3 ps) | route-4: FAIL, up to 3.52 ps at SS, 0.52 ps at FF (route-3: 2.24 ps) | `make views` (scripts/check_lane_model.py) |
+| floorplan and scan rules | pass | route-4: pass (placed database) | `make check_floorplan` |
 | sign-off | SIGNOFF PASS | route-3: SIGNOFF FAIL, 26 passed; slack, clocks and electrical failed only on route-2's pending rows, under which nothing failed any more (rows now removed); every judged item passed | route-3 sign-off |
 
 ## Open items
 
-- **core_clk insertion at SS** is 367.9 ps (limit 350): the memory pairs and pin-channel
-  flops in the far corners sit at the end of 570 um of inverter chain from the north pin.
-  **core_clk skew** is 86.2 ps at FF and 80.1 ps at SS (limit 80): the wire-heavy chains to the far corners
-  scale less from SS to FF than the cell-heavy strip tree, so the balance made at SS
-  opens at FF. Both are the next work on the tree (wider wires on the chains, and
-  balancing at both corners).
+- **Hand-off model check.** On route-4 the Liberty models' lane skew differs from the lane
+  report by up to 3.52 ps at SS, over the 3 ps tolerance of scripts/check_lane_model.py
+  (route-3: 2.24 ps), so `make views` and with it `make signoff` fail there. The models
+  are written without the port's driving cell, as the top needs them, and the report
+  times the constraints with it; timed from a copy of the SDC without the driving cell,
+  the lanes agree with the models within 1.82 ps (a probe, not a make target). The
+  check against the report stays, and the miss is open.
+- **Lane window.** After the lane trim the lanes keep +1.51 ps of output setup at FF and
+  +1.81 ps of output hold at SS (flow's sign-off-style timing, reports/6_lane_trim.txt):
+  the derates and uncertainties leave about 11 ps of window over the corners, and a
+  threshold flavour step moves fwd_clk three times as far at SS as at FF.
 - **ECO stage.** Routing only the changed nets on a routed database made the router route
   every net again over the kept wires (over two million violations halfway through its
   first pass, in two tries). The stage therefore routes every net again from the global
