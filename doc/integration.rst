@@ -10,10 +10,8 @@ signal over it. The ports and their behavior are in `Interface <interface.html>`
 and the budgets behind the figures below in the `Specification
 <specification.html#budgets>`__.
 
-Measured figures come from route-2, the latest routed run, which is not signed off and
-is not a release. Its clock tree misses the specification's skew and insertion limits,
-so the clock figures below will change, and you must take them again from the views of
-the release.
+Measured figures come from route-4, the latest routed run, unless a figure names another
+run. Route-4 is not a release: take the figures again from the views of the release.
 
 
 Hand-off views
@@ -148,11 +146,12 @@ its Liberty. The block's constraints take 3% of each period as setup uncertainty
 8 ps for hold, and the PLL's jitter must fit inside that share of core_clk's budget.
 All three input clocks run at 10 ns in shift mode.
 
-The table gives the clock arrivals of route-3's final layout, the latest routed one
-(nominal delays, late arrivals, one corner a session), each from the clock's own pin. mi_clk's and pclk's figures are route-2's. The
-port budgets count from the mean arrival at the registers, and the specification limits
-core_clk's insertion to 350 ps and its skew to 80 ps; route-3 misses the insertion at SS
-and the skew at SS and FF.
+The table gives the clock arrivals of route-4's final layout (nominal delays, one corner
+a session), each from the clock's own pin: core_clk's from ``make layout-targets``, and
+the register arrivals, early and late, that the hand-off SDC writes out for each clock
+(``make views``). The port budgets count from the registers' arrival, and the
+specification limits core_clk's insertion to 350 ps and its skew to 80 ps, which route-4
+meets at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -162,30 +161,30 @@ and the skew at SS and FF.
      - SS
      - TT
      - FF
-   * - core_clk, mean arrival at the registers (route-3)
-     - 322.8
-     - 258.2
-     - 226.1
-   * - core_clk, latest arrival, the insertion (route-3)
-     - 367.9
-     - 317.3
-     - 296.7
-   * - core_clk skew over flops and macro clock pins (route-3)
-     - 80.1
-     - 74.7
-     - 86.2
-   * - fwd_clk at its pin, after the falling core_clk edge (route-3)
-     - 401.1
-     - 326.2
-     - 289.6
-   * - mi_clk, mean arrival (route-2)
-     - 194.8
-     - 145.1
-     - 119.4
-   * - pclk, mean arrival (route-2)
-     - 205.8
-     - 154.8
-     - 129.0
+   * - core_clk, latest arrival, the insertion
+     - 326.7
+     - 260.0
+     - 236.9
+   * - core_clk skew over flops and macro clock pins
+     - 70.2
+     - 46.9
+     - 46.3
+   * - core_clk, register arrivals in the hand-off SDC (early, late)
+     - 272.3, 326.0
+     - 220.1, 260.1
+     - 193.6, 226.5
+   * - fwd_clk at its pin, after the falling core_clk edge
+     - 377.2
+     - 296.9
+     - 257.8
+   * - mi_clk, register arrivals in the hand-off SDC (early, late)
+     - 156.7, 185.3
+     - 123.1, 143.8
+     - 105.2, 122.4
+   * - pclk, register arrivals in the hand-off SDC (early, late)
+     - 162.3, 189.0
+     - 127.6, 148.2
+     - 109.7, 126.6
 
 Define fwd_clk at the top as a generated clock on the block's fwd_clk pin, with
 core_clk's pin as its master, divided by two on the falling edges (``-edges {2 4 6}``).
@@ -216,9 +215,11 @@ Lanes beyond the pins
 =====================
 
 At the block's pins each lane's data edge leads the fwd_clk edge by 500 ps, within
-60 ps either way at SS and FF, and the lanes lie within 40 ps of each other. In route-3
-the data reaches the pins 28.4 ps (SS) and 12.7 ps (FF) ahead of that point, and the
-lanes lie within 2.6 ps of each other (route-2: 46.8 and 24.3 ps). ``make lane-report`` gives these figures for the
+60 ps either way at SS and FF, and the lanes lie within 40 ps of each other. In route-4
+the data reaches the pins 36.0 ps (SS) and 11.2 ps (FF) ahead of that point, and the
+lanes lie within 2.6 ps of each other (route-2: 46.8 and 24.3 ps). With the derates and
+the uncertainties of the block's constraints, the lanes keep +1.51 ps of output setup at
+FF and +1.81 ps of output hold at SS (reports/6_lane_trim.txt of the build). ``make lane-report`` gives these figures for the
 database that you receive.
 
 The top receives these figures and spends none of them. It must route lane_data[1:0],
@@ -270,10 +271,10 @@ that reaches it ends. The top therefore times only their release, as an input of
 reset's own clock with half its period as budget (0.5, 3.2 and 5 ns). During scan shift
 all three must be held inactive (high).
 
-Route-2 misses the removal check of core_rst_n at the first stage of a core-domain
-synchronizer by 8.0 ps at FF and 2.7 ps at TT, with the budget's minimum delay of 0.
-Until the block repairs it, keep the release of core_rst_n at the block's pin at least
-10 ps after the mean core_clk arrival.
+Route-2 missed the removal check of core_rst_n at the first stage of a core-domain
+synchronizer by 8.0 ps at FF. From route-3 on the flow moves that synchronizer toward its
+pin and the ECO stage delays what is left; route-3's sign-off run passed removal with
+19.8 ps at FF, with the budget's minimum delay of 0.
 
 A typical bring-up releases all three resets, programs the registers, waits for
 STATUS[1] (the core's register copy is valid), sets CONTROL[8] to load the seconds and
@@ -355,17 +356,20 @@ and derates (5% on cells and nets, 10% on the macros). Common path pessimism is 
 removed up to the core_clk pin.
 
 Keep at least 20 ps of hold slack at every corner on each path that crosses the
-block's boundary. This is the margin to which the block's flow repairs its own hold
-paths, and it covers the difference between the top's extraction of the boundary nets
-and the block's own. The block's budgets give every input and output a minimum delay of
-0 from the mean clock arrival at its registers (266.9 ps after the core_clk pin at FF in
-route-2). An input must therefore not change at its pin before that arrival, and the
+block's boundary. It covers the difference between the top's extraction of the boundary
+nets and the block's own. Inside the block the flow repairs hold to 5 ps over its
+constraints, 30 ps more at the memory inputs, and little is left beyond that: route-3's
+sign-off run found +2.9 ps of hold at FF on a scan input. A flat run that extracts the
+block's nets again may read its inner paths a few ps apart from that, so judge them with
+the block's own parasitics. The block's budgets give every input and output a minimum
+delay of 0 from the clock arrival at its registers that the hand-off SDC writes out (the
+table above). An input must therefore not change at its pin before that arrival, and the
 flop that an output feeds must meet hold with data that can change at the pin from that
 arrival on.
 
-A flat run of route-2 shows the block's own misses as well: hold at FF on 20 endpoints
-(worst -18.9 ps, at the memory inputs), the lane outputs' hold at SS (-12.5 ps) and the
-removal of core_rst_n. They remain until the block repairs them.
+Route-2's flat run showed hold misses inside the block (-18.9 ps at FF at the memory
+inputs, -12.5 ps of lane output hold at SS) and the removal of core_rst_n; route-3's
+whole sign-off run passed all three, and the figures of the release's run replace these.
 
 
 What the top must constrain
