@@ -243,9 +243,9 @@ starts with a match has bit 39 on its lane exactly 19 core cycles after the test
 in which the time base reached the target, at every offset, mode and channel. Its
 sample is interpolated for the residual T(m) - target, so at the lane flops the
 waveform's sample 0 lies 19 cycles after the target on the time base. The bench
-measures 19 cycles in every run (route-2), and in every case of runs/latency.rst: each
-channel at every FFT size, guard fraction and the offsets 0x80000000, 0 and 0x7FFFFFFF on
-the RTL, and at 1K with guards 1/128 and 1/4 on the route-2 netlist.
+measures 19 cycles in every run, and in every case of runs/latency.rst: each channel at
+every FFT size, guard fraction and the offsets 0x80000000, 0 and 0x7FFFFFFF, on the RTL
+and on route-4's final netlist.
 
 The block's part of the emission delay is therefore fixed at about 21.5 ns. OFFSET_c
 moves the emission in steps of 2^-32 s (about 0.23 ns), and a site sets it to the wanted

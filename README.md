@@ -40,7 +40,7 @@ gate-simulation results passed again in route-3's sign-off run.
 |---|---|---|---|
 | throughput, all channels | at least 36.5 MS/s | 36.571 MS/s | bench workload |
 | throughput, slowest channel | at least 9.13 MS/s | 9.143 MS/s | bench workload |
-| emission latency | at most 19 cycles, equal at every offset and mode | 19 in every run, and in all 336 cases of the RTL sweep and 24 of the route-2 netlist | bench; runs/latency.rst |
+| emission latency | at most 19 cycles, equal at every offset and mode | 19 in every run, and in all 336 cases (every channel, FFT size, guard fraction and the three offsets) of the RTL sweep and of the route-4 netlist sweep | bench; runs/latency.rst |
 | bench runs | all pass, on RTL and on both netlists | 12 of 12 on the RTL; gatesim 24 of 24 (synthesized and final netlists) | route-3 sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20) | route-3 sign-off |
 | coverage | 90% of lines and branches | 99.6% lines, 97.4% branches | route-3 sign-off |
