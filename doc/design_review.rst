@@ -205,7 +205,7 @@ it leaves out, is listed under Verification in the specification.
      - An SLVT cluster with a BUFx2_L delay buffer: the data lead fwd_clk by 22.6 ps at
        SS and 9.9 ps at FF at the tree stage, inside the window.
      - route-3's whole sign-off run: output hold +9.9 ps at SS, output setup +1.2 ps at
-       FF; route-4 with T11
+       FF; route-4's with T11: +1.8 and +1.5 ps
    * - T5
      - The flow had no stage after detailed routing, so hold misses that routing opened
        (memory inputs at FF, -18.9 ps) and the reset's removal at FF stayed in the layout.
@@ -255,7 +255,7 @@ it leaves out, is listed under Verification in the specification.
      - The chains keep 5 and 10 um apart, a true chain end feeds its branches directly,
        a group's gate-level cells hang on the branch, a pad counts 28 ps.
      - route-4: far sinks within 3 ps of their estimate; ``make layout-targets`` passes
-       at SS, TT and FF
+       at SS, TT and FF; route-4's whole sign-off run: SIGNOFF PASS
    * - T11
      - The lanes' place in their window moves by several ps with the tree's last stages,
        because the lane flops take the leaf's rising edge and the divider its falling
@@ -265,8 +265,8 @@ it leaves out, is listed under Verification in the specification.
      - A lane trim at the finish stage (flow/lane_trim.py) chooses threshold flavours of
        the same footprint for fwd_clk's path cells from per-corner timing with the
        derates.
-     - route-4: +1.51 ps at FF, +1.81 ps at SS (reports/6_lane_trim.txt); the whole
-       sign-off run on route-4
+     - route-4: +1.51 ps at FF, +1.81 ps at SS (reports/6_lane_trim.txt); route-4's
+       whole sign-off run: output setup +1.5 ps at FF, output hold +1.8 ps at SS
    * - T12
      - The ECO stage's own timing report kept the memories' 30 ps hold repair margin and
        showed -8.1 ps on memory inputs that sign-off passed.

@@ -358,8 +358,9 @@ removed up to the core_clk pin.
 Keep at least 20 ps of hold slack at every corner on each path that crosses the
 block's boundary. It covers the difference between the top's extraction of the boundary
 nets and the block's own. Inside the block the flow repairs hold to 5 ps over its
-constraints, 30 ps more at the memory inputs, and little is left beyond that: route-3's
-sign-off run found +2.9 ps of hold at FF on a scan input. A flat run that extracts the
+constraints, 30 ps more at the memory inputs, and little is left beyond that: route-4's
+sign-off run found +2.2 ps of hold at FF (mi_tdata[41] into the parser) and +1.8 ps of
+lane output hold at SS. A flat run that extracts the
 block's nets again may read its inner paths a few ps apart from that, so judge them with
 the block's own parasitics. The block's budgets give every input and output a minimum
 delay of 0 from the clock arrival at its registers that the hand-off SDC writes out (the
@@ -368,8 +369,9 @@ flop that an output feeds must meet hold with data that can change at the pin fr
 arrival on.
 
 Route-2's flat run showed hold misses inside the block (-18.9 ps at FF at the memory
-inputs, -12.5 ps of lane output hold at SS) and the removal of core_rst_n; route-3's
-whole sign-off run passed all three, and the figures of the release's run replace these.
+inputs, -12.5 ps of lane output hold at SS) and the removal of core_rst_n; route-3's and
+route-4's whole sign-off runs passed all three, and the figures of the release's run
+replace these.
 
 
 What the top must constrain

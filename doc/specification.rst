@@ -1163,7 +1163,8 @@ more than its lead. Each gate-level cell and pair buffer is then stepped along a
 slower sizes and thresholds toward the common arrival, in eight rounds of timing on
 placement estimates. A cell that turns back on its ladder stops there. The lane
 cluster's branch aims 35 ps ahead of the common arrival and never delays it. ``reports/4_cts.tree.txt`` of the build gives each gate-level cell's sinks and
-arrivals, and runs/route-3.rst keeps that table and the tree's picture.
+arrivals, and runs/route-4.tree.txt and runs/images/tree.png keep that table and the
+tree's picture for run route-4.
 
 Insertion budget
 ----------------

@@ -223,3 +223,133 @@ The other own checks on the final layout, each through its make target:
 - ``make scan-flush``: PASS, 8 chains, 11,997 flops.
 - ``make four-state-netlist``: PASS, scan_out judged.
 - ``make check_floorplan``: PASS.
+- ``make pin-order RUN=route-4 COMMIT=bb4cfae``: PASS (handoff/pin_order.txt).
+- ``make lane-report RUN=route-4 COMMIT=bb4cfae``: PASS, worst lane -36.0 ps at SS and
+  -11.2 ps at FF, lane to lane 2.6 and 1.2 ps (handoff/lane_skew.txt).
+- ``make views RUN=route-4 COMMIT=bb4cfae``: the views were written (handoff_views PASS),
+  and ``scripts/check_lane_model.py`` then FAILED: the Liberty models' lane skew differs
+  from the lane report by up to 3.52 ps at SS (0.52 ps at FF) against its tolerance of
+  3 ps (route-3: 2.24 ps). A probe timed the lanes from a copy of the functional SDC
+  without its set_driving_cell line, the condition under which the models are written,
+  and check_lane_model then found them within 1.82 ps. The miss stays listed in
+  signoff/pending.
+- ``make latency RUN=route-4 COMMIT=bb4cfae``: PASS, 19 cycles in all 336 cases on the RTL
+  and on this netlist (runs/latency.rst).
+
+Whole sign-off run
+==================
+
+``signoff run signoff/fujara_sfn.toml --record -j 6`` on the final layout with commit
+df36871's files (the views of c7cfb3b committed): **SIGNOFF PASS**, 29 groups passed;
+frozen, antenna, levels, faults and record not applicable. It took 81 minutes beside
+the latency sweep. runs/signoff.csv is its record and runs/route-4.signoff.txt its
+verdict lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - route-3 (sign-off)
+     - route-4 (sign-off)
+   * - setup, core paths
+     - +26.7 ps at SS
+     - +8.1 ps at SS (u_emission.phase to a memory address flop of bank 3)
+   * - lane output setup
+     - +8.7 SS, +3.3 TT, +1.2 FF
+     - +16.7 SS, +6.7 TT, +1.5 FF
+   * - hold
+     - +2.9 ps at FF, +9.0 TT, +14.9 SS
+     - +2.2 ps at FF (mi_tdata[41] into the parser), +8.4 TT, +11.3 SS
+   * - lane output hold
+     - +9.9 SS, +24.3 TT, +31.8 FF
+     - +1.8 SS, +22.6 TT, +32.9 FF
+   * - removal and recovery
+     - removal +19.8 ps at FF, recovery +105.4 ps at SS
+     - removal +19.8 ps at FF, recovery +62.1 ps at SS
+   * - slew and capacitance
+     - worst 293.4 ps at SS (limit 320)
+     - worst 286.7 ps at SS; 15.3 fF at FF (limit 23.0)
+   * - core_clk port skew
+     - 27.6 ps at SS (limit 50)
+     - 45.8 ps at SS (u_reset_ready.u_stage1 early), 34.9 TT, 27.9 FF
+   * - clock slew
+     - 34.4 ps at TT (limit 60)
+     - 34.2 ps at TT
+   * - IR drop
+     - VDD 1.65%, VSS 2.23%
+     - VDD 1.31%, VSS 1.72% (limit 3%), worst beside core_clk_chain_1, an inverter of
+       the north-west chain at (102.8, 339.4) um
+   * - DRC, LVS, routing
+     - pass (378 windows sampled)
+     - pass (378 windows sampled), pass, 0 violations
+   * - power
+     - 94.8 mW at TT
+     - 96.0 mW at TT
+   * - bench, gate simulation, coverage, mutants, equivalence, crossings
+     - pass
+     - pass (coverage 99.6% lines, 97.4% branches; mutants 96.7% and 95%)
+
+The lane outputs keep +1.5 ps of setup at FF and +1.8 ps of hold at SS, as the lane trim
+predicted (+1.51 and +1.81 ps). The core_clk port skew rose from 27.6 to 45.8 ps at SS: the
+earliest port register is now the ready synchronizer's first stage, which the flow moves
+near core_rst_n's pin, 45.8 ps ahead of the mean; its branch was not examined further.
+It is within the limit of 50 ps. The IR drop is within the
+limit of 3% and over the 1% that the specification designs the block for.
+
+Classes of route-2's list
+=========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - route-2
+     - route-3
+     - route-4
+     - cause and fix
+   * - core_clk skew
+     - 148.0 ps SS, 98.7 TT, 76.8 FF
+     - 80.1, 74.7, 86.2
+     - 70.2, 46.9, 46.3
+     - stock tree's padded gate subtrees (T1), then chain coupling and extra far
+       stages (T10): designed tree, chains apart
+   * - core_clk insertion
+     - 466.1 ps SS, 357.9 TT
+     - 367.9, 317.3
+     - 326.7, 260.0
+     - as above
+   * - fwd_clk at its pin
+     - 478.5 ps SS
+     - 401.1
+     - 377.2
+     - lane leaf ahead of the mean (T3), SLVT cluster (T4)
+   * - core_clk port skew
+     - lane flops 73.9 ps SS
+     - 27.6
+     - 45.8
+     - lane registers listed under [[timing.offset]] (T3)
+   * - hold
+     - -18.9 ps FF, 20 endpoints
+     - +2.9
+     - +2.2
+     - HB cells, scan order by leaf, memory margin, ECO stage (T2, T5)
+   * - lane output hold
+     - -12.5 ps SS
+     - +9.9
+     - +1.8
+     - SLVT cluster (T4), lane trim (T11)
+   * - removal
+     - -8.0 ps FF
+     - +19.8
+     - +19.8
+     - reset synchronizer moved to its pin's reach, ECO delay cells (T5)
+   * - slew
+     - one pin at 323.4 ps
+     - 293.4
+     - 286.7
+     - ECO slew repair
+   * - hold buffers
+     - about 22,700
+     - 896 cells named hold
+     - 891 hold and ECO delay cells
+     - T2
