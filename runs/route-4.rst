@@ -353,3 +353,12 @@ Classes of route-2's list
      - 896 cells named hold
      - 891 hold and ECO delay cells
      - T2
+
+Release bars, a probe
+=====================
+
+``signoff run signoff/fujara_sfn.toml --release -j 6 --out`` a separate folder, on the
+same layout and files (commit 389193a), without ``--record``: **SIGNOFF PASS**, 30
+groups passed, the record check comparing all 20 figures with runs/signoff.csv. It took
+88 minutes beside a CI run. This is not the release: release 1.0 is made from a clean
+checkout with ``make signoff``, whose run then replaces these figures.

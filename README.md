@@ -83,7 +83,9 @@ runs/route-2.rst).
   fwd_clk three times as far at SS as at FF. Small as they are, both pass.
 - **Release 1.0** is not made: it needs `make signoff` once from a clean checkout (about
   four hours on this machine, routing and the ECO stage's full reroute taking most of
-  it), `signoff run --release` and a release note.
+  it), `signoff run --release` and a release note. A `--release` probe on route-4's
+  layout (commit 389193a, not recorded) ended SIGNOFF PASS with 30 groups passed
+  (runs/route-4.rst).
 - **ECO stage.** Routing only the changed nets on a routed database made the router route
   every net again over the kept wires (over two million violations halfway through its
   first pass, in two tries). The stage therefore routes every net again from the global
