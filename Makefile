@@ -20,6 +20,7 @@ help:
 	@echo "make early       constraints and taps on the placed database"
 	@echo "make backend     scan, clock tree, routing and finish"
 	@echo "make signoff     every stage, the whole sign-off run and the own layout checks"
+	@echo "                 (release: RUN=name SIGNOFF_FLAGS=--release)"
 	@echo "make lane-report lane skew to fwd_clk at the pins, SS and FF (RUN=name COMMIT=hash)"
 	@echo "make pin-order   pin order view of the routed block (RUN=name COMMIT=hash)"
 	@echo "make latency     emission latency by channel, mode and offset on the RTL and the final netlist"
@@ -104,11 +105,14 @@ macro-activity:
 	python3 scripts/macro_activity.py
 
 # Every stage, the whole sign-off run and the own checks; each part runs even
-# when an earlier one fails, and any failure fails the target
+# when an earlier one fails, and any failure fails the target. A release gives
+# SIGNOFF_FLAGS=--release, so that its whole run applies the release bars.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 signoff: finish
 	@status=0; \
 	$(MAKE) --no-print-directory views || { echo "signoff: views failed"; status=1; }; \
-	signoff run $(CONFIG) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for target in scan-flush four-state-netlist layout-targets check_floorplan macro-activity pin-order; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
