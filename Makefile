@@ -3,7 +3,7 @@ SHELL := /bin/bash
 CONFIG := signoff/fujara_sfn.toml
 
 .PHONY: all ci bench mutants coverage function model-test four-state early signoff lock docs help \
-  scan-flush four-state-netlist layout-targets macro-activity lane-report pin-order views views-publish latency
+  scan-flush four-state-netlist layout-targets macro-activity lane-report lane-fault pin-order views views-publish latency
 
 all: flow
 
@@ -22,6 +22,7 @@ help:
 	@echo "make signoff     every stage, the whole sign-off run and the own layout checks"
 	@echo "                 (release: RUN=name SIGNOFF_FLAGS=--release)"
 	@echo "make lane-report lane skew to fwd_clk at the pins, SS and FF (RUN=name COMMIT=hash)"
+	@echo "make lane-fault  the lane report on a slowed lane and on missing parasitics: both must fail"
 	@echo "make pin-order   pin order view of the routed block (RUN=name COMMIT=hash)"
 	@echo "make latency     emission latency by channel, mode and offset on the RTL and the final netlist"
 	@echo "make views       hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC (RUN=name COMMIT=hash)"
@@ -77,6 +78,11 @@ lane-report: $(OUT)/6_final.gds
 	python3 scripts/lane_skew.py --db $(OUT)/6_final.odb --spef $(OUT)/objects/5_eco.spef \
 	  --sdc $(FUNC_SDC) --platform-dir $(PLATFORM_DIR) --threads $(FLOW_THREADS) --memory-limit-gb 8 \
 	  --out $(OUT)/handoff --run $(RUN) --commit $(COMMIT) --copy-to handoff/lane_skew.txt
+
+# The lane report on bad inputs: a lane moved out of its window in a copy of
+# the final database, and missing parasitics
+lane-fault: $(OUT)/6_final.gds
+	tests/lane_fault/run.sh $(OUT) $(FUNC_SDC) $(PLATFORM_DIR) $(FLOW_THREADS)
 
 # Pin order view of the routed block
 pin-order: $(OUT)/6_final.gds
