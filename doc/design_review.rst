@@ -7,7 +7,8 @@ ordinary operation, limits and errors, mode changes, and the budgets across boun
 and corners. Rows R1 to R12 are the faults found in that check, and rows S1 to S5 those
 found in a second check of the revised specification. Rows T1 to T9 are the faults that
 the first full layout pass (run route-2) showed in the clock, hold, lane and size plans,
-and in the deliverables' checks, each reworked in the specification's Clock tree,
+and in the deliverables' checks, and rows T10 to T14 those of the later layouts and of
+the deliverables' own checks, each reworked in the specification's Clock tree,
 Floorplan and Verification sections. Every fix is part of the
 `Specification <specification.html>`__ and the `Interface <interface.html>`__.
 
@@ -113,7 +114,9 @@ it leaves out, is listed under Verification in the specification.
        11 to 33 ps at SS and 6 to 42 ps at FF. The tree reaches the divider within
        about 280 ps.
      - Sign-off timing of the lane ports at SS and FF, and the lane skew report on the
-       routed design. Neither has been run yet.
+       routed design (``make lane-report``), which fails on a lane moved out of its
+       window (T13). release-1.0: lane output setup +1.3 ps at FF and hold +2.0 ps at SS in
+       sign-off; lane report PASS, -35.8 ps at SS and -11.0 ps at FF
    * - R11
      - The macros take 81,287 um2, and two upright rows with a 9 um channel need 342
        um of height. 52% then gives about 505 x 342 um (1.48:1). 1.6:1 at 52% would
@@ -243,7 +246,9 @@ it leaves out, is listed under Verification in the specification.
        falling core_clk edge; scripts/check_lane_model.py compares the models' lane skew
        with the lane report within 3 ps, and [[rebuilt]] compares committed views with
        built ones.
-     - ``make views`` (route-2: 2.0 ps at SS, 0.2 ps at FF)
+     - ``make views`` (route-2: 2.0 ps at SS, 0.2 ps at FF; route-3: 2.24 ps;
+       route-4 and release-1.0: 3.52 ps at SS and 0.52 ps at FF, over the 3 ps tolerance, an open item); the
+       sign-off run's rebuilt check (release-1.0: 6 of 6 once its own views were committed)
    * - T10
      - On route-3's final layout the four clock chains that run down the strip lay on
        neighbouring M7 tracks and took each other's coupling (0.27 fF/um against 0.15),
@@ -273,3 +278,27 @@ it leaves out, is listed under Verification in the specification.
      - Minor
      - The stage takes that margin off before its report.
      - route-4's ECO report: hold +0.5 ps
+   * - T13
+     - The lane skew report had never been seen to fail, so a fault that left every lane
+       in its window in the report, whatever the layout, would have gone unnoticed.
+     - Minor
+     - ``make lane-fault`` writes a copy of the final database with lane_data[0]'s
+       driver swapped for a hold buffer (tests/lane_fault/slow_lane.tcl), runs the
+       report on it and on a missing SPEF, and passes only when the report fails
+       (exit 1) and refuses to run (exit 2). With a harmless swap
+       (LANE_FAULT_MASTER=BUFx4_ASAP7_75t_L) the harness itself fails.
+     - route-4: lane_data[0] +83.7 ps at SS and +39.4 ps at FF, lane to lane 117.9 and
+       50.0 ps, report FAIL; missing SPEF exit 2. release-1.0: +83.8 ps at SS and +39.6 ps at FF, report
+       FAIL; missing SPEF exit 2; PASS
+   * - T14
+     - The sign-off run's rebuilt check compares comment lines too (a changed run name in
+       the LEF header failed it), and the views' headers named the run and the commit
+       checked out, so views built by a release run from a later commit could never
+       equal the committed ones.
+     - Minor
+     - The headers name the generator only; handoff/README.rst names the run. Views
+       rebuilt from route-4 with the new headers were identical below their headers to
+       the ones committed before.
+     - release-1.0's second whole sign-off run (views of a6f51e4): rebuilt 6 of 6;
+       its first run, with route-4's views still committed, failed rebuilt, which shows
+       the check working

@@ -15,3 +15,5 @@ and 24 SRAM macros.
 * `Integration notes <integration.html>`__ are for the owner of the chip's top level.
 * `Design review <design_review.html>`__ lists the faults found in the specification,
   their fixes and the runs that cover them.
+* `Release 1.0 note <release-1.0.html>`__ says what release 1.0 holds, which checks
+  were run and what stays open.
