@@ -52,12 +52,13 @@ Verdicts
        rebuilt; every stage and every other own check passed
 
 The first sign-off run failed only because the views committed at a4c0d85 were route-4's.
-Detailed routing does not repeat exactly from run to run here (the flow repeats route-4
-to the byte up to global routing, then differs by tenths of a ps), so the views of one
-run differ from another's beyond the rebuilt check's tolerance. A release therefore
-commits its own run's views and runs the sign-off again on the same layout, as done here.
-Both runs judged the same layout files; apart from rebuilt, every check and figure of the
-two agree (runs/release-1.0.signoff.txt).
+Detailed routing does not repeat exactly from run to run here (release-1.0 repeated
+route-4's netlist and placement to the byte and every report up to global routing, then
+differed by tenths of a ps), so the views of one run differ from another's beyond the
+rebuilt check's tolerance. A release therefore commits its own run's views and runs the
+sign-off again on the same layout, as done here. Both runs judged the same layout files;
+apart from rebuilt, their reports agree in every check's verdict and items and in every
+figure, save the simulation time and the report paths (runs/release-1.0.signoff.txt).
 
 Checks that were run
 ====================
@@ -127,7 +128,7 @@ Open items
 
 * **Hand-off model check**: the models' lane-to-fwd_clk skew differs from the lane
   report by up to 3.52 ps at SS (0.52 ps at FF), over the check's own 3 ps tolerance, so
-  ``make views`` and ``make signoff`` exit 1. The models carry no driving cell on
+  ``make views`` and with it ``make signoff`` fail. The models carry no driving cell on
   core_clk, as the top needs them; the report times the constraints with it. Listed in
   signoff/pending.
 * **Lane window**: +1.3 ps of lane output setup at FF and +2.0 ps of output hold at SS

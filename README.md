@@ -38,7 +38,8 @@ its two whole sign-off runs with the release bars on that layout (the one inside
 signoff`, and the one with its views committed at a6f51e4), whose verdict lines are in
 runs/release-1.0.signoff.txt; apart from rebuilt, the two agree in every check and
 figure. Its flow is route-4's (commit bb4cfae, runs/route-4.rst), and it repeated
-route-4 to the byte up to global routing; detailed routing then differed, so its
+route-4's netlist and placement to the byte and every report up to global routing;
+detailed routing then differed, so its
 figures differ from route-4's by tenths of a ps to a few ps (runs/release-1.0.rst).
 runs/signoff.csv holds route-4's sign-off figures, which release-1.0's runs matched
 within the record check's 2%. route-3 and route-2 are earlier layouts
@@ -85,7 +86,7 @@ within the record check's 2%. route-3 and route-2 are earlier layouts
 - **Hand-off model check.** On release-1.0 (as on route-4) the Liberty models' lane skew
   differs from the lane report by up to 3.52 ps at SS (0.52 ps at FF), over the 3 ps
   tolerance of scripts/check_lane_model.py (route-3: 2.24 ps), so `make views` and with
-  it `make signoff` exit 1. The models are written without the port's driving cell, as
+  it `make signoff` fail. The models are written without the port's driving cell, as
   the top needs them, and the report times the constraints with it; on route-4, timed
   from a copy of the SDC without the driving cell, the lanes agreed with the models
   within 1.82 ps (a probe, not a make target). The check against the report stays, and
@@ -98,8 +99,9 @@ within the record check's 2%. route-3 and route-2 are earlier layouts
 - **Port skew.** core_clk's port registers spread by 46.9 ps at SS in release-1.0
   (route-4: 45.8), against 50 ps: the moved ready synchronizer's first stage
   (u_reset_ready.u_stage1) is the earliest. Its branch has not been examined.
-- **Repeatability.** The flow repeats route-4 exactly up to global routing (identical
-  netlist, placement and reports), but detailed routing on 4 threads did not: from the
+- **Repeatability.** The flow repeated route-4 up to global routing (identical netlist
+  and placement, identical reports after the tree and global routing), but detailed
+  routing on 4 threads did not: from the
   same global routes release-1.0 got different routes, and every later figure moved by
   tenths of a ps to a few ps (runs/release-1.0.rst). The views built by one run
   therefore differ from another run's beyond the rebuilt check's tolerance, and a release
