@@ -740,10 +740,10 @@ Size
 The requirements estimate about 50,000 placed cells, the bus's 512 flops included. The
 block is larger for the same function. Synthesis of the frozen RTL gives 83,486 cells in
 the units below, or 83,457 standard cells and the 24 macros once the netlist is flattened.
-route-2, the latest routed run, places 110,957 cells without fill and taps. Most units
-cost more than their estimates because of the widths of the time arithmetic and the
-pipelining that each needs at 1.0 GHz, and the routed count adds a large number of hold
-buffers to that.
+Release 1.0 (run release-1.0) places 88,983 cells without fill and taps, and route-2
+placed 110,957. Most units cost more than their estimates because of the widths of the
+time arithmetic and the pipelining that each needs at 1.0 GHz, and the routed count adds
+hold buffers to that (888 in release-1.0, over 22,000 in route-2).
 
 The counts below are those of the synthesis of route-2 (``reports/synth_units.txt`` of
 the build), before the flops are swapped for scan flops. The ASAP7 flops that the flow
@@ -979,8 +979,8 @@ plans 100,000 cells, and its size check allows the synthesized netlist 1.5 times
      - 83,457 (83,486 by unit)
      - route-2
    * - Placed and routed, without fill and taps
-     - 110,957 (14,013.6 um2)
-     - route-2, the latest routed run
+     - 88,983
+     - release-1.0, release 1.0 (route-2: 110,957, 14,013.6 um2)
 
 Outline
 -------
