@@ -77,8 +77,10 @@ Times and peak memory from each stage's ``logs/*.time``.
      - scan flush, four-state netlist, layout targets, floorplan check, memory activity
        and pin order: all PASS
 
-So the flow repeats exactly up to global routing, and detailed routing on 4 threads does
-not: the same global routes gave different detailed routes. Every later figure
+So the flow repeated route-4's netlist and placement to the byte and every report up to
+global routing (the databases after the tree differ in bytes, not in any report), and
+detailed routing on 4 threads did not: the same global routes gave different detailed
+routes. Every later figure
 therefore moves by a few tenths of a ps to a few ps against route-4's.
 
 Final layout targets
