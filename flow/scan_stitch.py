@@ -878,8 +878,10 @@ for index, chain in enumerate(chains):
     wire_length.append(length)
     print(f"scan: chain {index} stitched, {len(chain)} flops, about {length:.0f} um of scan wire")
 
-# Remove ties left without a load
-for name in ties:
+# Remove ties left without a load, in name order: a set iterates in string
+# hash order, which differs from process to process, and the order in which
+# instances are destroyed sets the ids that later stages' new cells get
+for name in sorted(ties):
     tie = block.findInst(name)
     output = next(term for term in tie.getITerms() if term.isOutputSignal())
     net = output.getNet()
