@@ -1157,11 +1157,17 @@ Balance
 
 The common arrival is the latest that any group reaches with every cell at its fastest.
 On placement estimates at SS it is set by the memory pairs in the south corners, 570 um
-of chain from the pin. Each earlier gate-level cell, memory pair buffer or the region's
-tree as a whole gets pad buffers of 28 ps each (a BUFx24 driving one input at SS), no
-more than its lead. Each gate-level cell and pair buffer is then stepped along a ladder of
-slower sizes and thresholds toward the common arrival, in eight rounds of timing on
-placement estimates. A cell that turns back on its ladder stops there. The lane
+of chain from the pin. The region's tree as a whole gets pad buffers of 28 ps each (a
+BUFx24 driving one input at SS), no more than its lead. Each earlier gate-level cell,
+memory pair buffer and branch gets the number of pads nearest to its lead, so that a lead
+of 15 ps already gets one pad and a group may end up to half a pad late. Each gate-level
+cell and pair buffer is then stepped along a ladder of slower sizes and thresholds toward
+the common arrival, in eight rounds of timing on placement estimates. A branch steps only
+along the four strongest buffers, because it drives a long wire. Up to release 1.0 the
+count was cut down to whole pads, which left several branches up to 20 ps early that
+their short ladder could not take up. One of them clocks the ready reset's synchronizer,
+whose first stage is a port register (core_rst_n), and on release 1.0's layout it came
+out 46.9 ps ahead of the mean arrival at SS against the port skew limit of 50 ps. A cell that turns back on its ladder stops there. The lane
 cluster's branch aims 35 ps ahead of the common arrival and never delays it. ``reports/4_cts.tree.txt`` of the build gives each gate-level cell's sinks and
 arrivals, and runs/route-4.tree.txt and runs/images/tree.png keep that table and the
 tree's picture for run route-4.
@@ -1293,6 +1299,58 @@ sign-off times it, and keeps the candidate with the highest worst lane slack ove
 and FF. A slower flavour delays fwd_clk about three times as much at SS as at FF. On
 route-4 it chose the inverter at L, the delay buffer at R and the output buffer at L,
 for a worst lane slack of +1.51 ps (output setup at FF) and +1.81 ps of output hold at SS.
+
+What bounds the window was read from release 1.0's sign-off paths, timed with the
+derates as sign-off times them. The table gives the unshared delays from the cluster's
+leaf to the pins, on the worst lane of each check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Check
+     - Data D
+     - Clock C
+     - Credit for the shared tree
+     - Slack
+   * - Output hold, SS (lane_frame)
+     - 76.7 ps (early)
+     - 126.3 ps (late)
+     - 51.7 ps
+     - +2.0 ps
+   * - Output setup, SS (lane_data[0])
+     - 91.7 ps (late)
+     - 108.2 ps (early)
+     - 51.7 ps
+     - +16.6 ps
+   * - Output hold, FF (lane_frame)
+     - 44.3 ps (early)
+     - 66.8 ps (late)
+     - 39.1 ps
+     - +33.0 ps
+   * - Output setup, FF (lane_data[0])
+     - 52.1 ps (late)
+     - 57.9 ps (early)
+     - 39.1 ps
+     - +1.3 ps
+
+The timer's credit for the shared tree covers both its derate and the difference between
+the falling edge that clocks the divider and the rising edge that clocks the lanes (about
+27 ps at SS). After the credit the tree adds 0.4 ps to the hold check and nothing to the
+setup check at SS. Balancing the rise and fall delays of the cluster's feed therefore
+does not move the sign-off slacks. It moves only the nominal skew of the lane report,
+which has over 24 ps to spare. What is left of the 52 ps window is set by the unshared
+paths alone. The 5% derate on about 80 ps of data delay and 120 ps of clock delay takes
+20 ps at SS, and the rising and falling transitions at the pins differ by another 13 ps,
+which leaves 18.6 ps at SS (16.6 + 2.0) and 34.3 ps at FF (1.3 + 33.0). The clock path is
+about 40 ps longer than the data paths at SS and about 17 ps longer at FF, nominally, because its
+extra cells scale with the corner, so the lanes sit 7.3 ps toward the setup side at SS
+and 15.9 ps toward the hold side at FF. The trim can only trade one corner's margin
+against the other's, and its best choice leaves under 2 ps at both ends. A shorter
+unshared clock path would narrow both the derate and the drift, but the extra delay x is
+what centres the lanes, and every cell that could carry it scales with the corner. A
+delay that does not scale, such as a wire, would remove the drift, since one set of RC
+rules serves both corners. That change was not tried.
 
 Lane skew report
 ~~~~~~~~~~~~~~~~

@@ -599,6 +599,15 @@ def step_toward(item, error, ladder):
         item["head"].swapMaster(ladder[item["step"]])
 
 
+def pad_count(early):
+    """Pads for a lead, to the nearest pad.
+
+    Counting whole pads only left branches up to a pad early, which their
+    short ladder of strong buffers could not take up. One such branch clocks
+    the ready reset's synchronizer, a port register."""
+    return max(int(early / pad_delay + 0.5), 0)
+
+
 def add_pads(term, count, prefix, point):
     """Put a chain of buffers ahead of a clock input."""
     net = term.getNet()
@@ -653,7 +662,7 @@ for round_index in range(rounds + 1):
             if branch["head"] is None:
                 continue
             early = targets[branch["clock"]] - branch["aim"] - branch["mean"]
-            pads = int(early / pad_delay)
+            pads = pad_count(early)
             if pads > 0:
                 add_pads(clock_input(branch["head"]), pads, f"{branch['clock']}_pad", branch["head"].getLocation())
         continue
@@ -666,18 +675,18 @@ for round_index in range(rounds + 1):
             continue
         error = element_mean(element, found) - targets[element["clock"]]
         ladder = icg_ladder if element["kind"] in ("gate", "nested") else gate_ladder
-        if error < -pad_delay:
-            add_pads(clock_input(element["head"]), int(-error / pad_delay), f"{element['clock']}_pad",
-                     element["head"].getLocation())
+        pads = pad_count(-error)
+        if pads > 0:
+            add_pads(clock_input(element["head"]), pads, f"{element['clock']}_pad", element["head"].getLocation())
         else:
             step_toward(element, error, ladder)
     for branch in branches:
         branch["error"] = branch["mean"] + branch["aim"] - targets[branch["clock"]]
         if branch["head"] is None:
             continue
-        if branch["error"] < -pad_delay:
-            add_pads(clock_input(branch["head"]), int(-branch["error"] / pad_delay), f"{branch['clock']}_pad",
-                     branch["head"].getLocation())
+        pads = pad_count(-branch["error"])
+        if pads > 0:
+            add_pads(clock_input(branch["head"]), pads, f"{branch['clock']}_pad", branch["head"].getLocation())
         else:
             step_toward(branch, branch["error"], gate_ladder[:4])
 
