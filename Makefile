@@ -2,8 +2,12 @@
 SHELL := /bin/bash
 CONFIG := signoff/fujara_sfn.toml
 
+# Fix Python's string hashing, so that a set's order is the same in every
+# build; the flow's scripts also sort wherever the order reaches a database
+export PYTHONHASHSEED := 0
+
 .PHONY: all ci bench mutants coverage function model-test four-state early signoff lock docs help \
-  scan-flush four-state-netlist layout-targets macro-activity lane-report lane-fault pin-order views views-publish latency
+  scan-flush four-state-netlist layout-targets macro-activity lane-report lane-fault model-fault pin-order views views-publish latency build-record
 
 all: flow
 
@@ -23,9 +27,12 @@ help:
 	@echo "                 (release: RUN=name SIGNOFF_FLAGS=--release)"
 	@echo "make lane-report lane skew to fwd_clk at the pins, SS and FF (RUN=name COMMIT=hash)"
 	@echo "make lane-fault  the lane report on a slowed lane and on missing parasitics: both must fail"
+	@echo "make model-fault the model check on a late lane arc and on a report without the models'"
+	@echo "                 condition: both must fail, and the unchanged models must pass"
 	@echo "make pin-order   pin order view of the routed block (RUN=name COMMIT=hash)"
 	@echo "make latency     emission latency by channel, mode and offset on the RTL and the final netlist"
 	@echo "make views       hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC (RUN=name COMMIT=hash)"
+	@echo "make build-record stage times, peak memory and checksums of the build"
 
 # Sign-off groups that need only the sources
 lock:
@@ -75,7 +82,7 @@ HANDOFF_VIEWS = fujara_sfn.lef fujara_sfn_SS.lib fujara_sfn_TT.lib fujara_sfn_FF
 
 # Lane skew to fwd_clk at the pins, with a copy in handoff/
 lane-report: $(OUT)/6_final.gds
-	python3 scripts/lane_skew.py --db $(OUT)/6_final.odb --spef $(OUT)/objects/5_eco.spef \
+	$(MEASURE) $(OUT)/logs/lane_report.time python3 scripts/lane_skew.py --db $(OUT)/6_final.odb --spef $(OUT)/objects/5_eco.spef \
 	  --sdc $(FUNC_SDC) --platform-dir $(PLATFORM_DIR) --threads $(FLOW_THREADS) --memory-limit-gb 8 \
 	  --out $(OUT)/handoff --run $(RUN) --commit $(COMMIT) --copy-to handoff/lane_skew.txt
 
@@ -83,6 +90,12 @@ lane-report: $(OUT)/6_final.gds
 # the final database, and missing parasitics
 lane-fault: $(OUT)/6_final.gds
 	tests/lane_fault/run.sh $(OUT) $(FUNC_SDC) $(PLATFORM_DIR) $(FLOW_THREADS)
+
+# The model check on bad inputs: copies of the built models with one lane arc
+# moved late, and a lane report without its figures under the models'
+# condition. It reads the views and the lane report as make views left them.
+model-fault:
+	tests/model_fault/run.sh $(OUT)/handoff $(OUT)/handoff/lane_skew.json $(OUT)/model_fault $(FUNC_SDC)
 
 # Pin order view of the routed block
 pin-order: $(OUT)/6_final.gds
@@ -92,7 +105,7 @@ pin-order: $(OUT)/6_final.gds
 # Hand-off views of the final layout; the models are checked against the
 # lane report
 views: $(OUT)/6_final.gds lane-report
-	python3 scripts/handoff_views.py --out $(OUT) --run $(RUN) --commit $(COMMIT) --platform-dir $(PLATFORM_DIR) \
+	$(MEASURE) $(OUT)/logs/views.time python3 scripts/handoff_views.py --out $(OUT) --run $(RUN) --commit $(COMMIT) --platform-dir $(PLATFORM_DIR) \
 	  --threads $(FLOW_THREADS) --memory-limit-gb 8
 	python3 scripts/check_lane_model.py --handoff $(OUT)/handoff --lanes $(OUT)/handoff/lane_skew.json
 
@@ -118,8 +131,12 @@ SIGNOFF_FLAGS ?=
 signoff: finish
 	@status=0; \
 	$(MAKE) --no-print-directory views || { echo "signoff: views failed"; status=1; }; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	for target in scan-flush four-state-netlist layout-targets check_floorplan macro-activity pin-order; do \
+	$(MEASURE) $(OUT)/logs/signoff.time signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for target in scan-flush four-state-netlist layout-targets check_floorplan macro-activity pin-order build-record; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# Stage times, peak memory and checksums of the build, for the run record
+build-record:
+	python3 scripts/build_record.py --out $(OUT) --run $(RUN) --commit $(COMMIT) --report $(OUT)/reports/build_record.txt

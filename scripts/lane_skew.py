@@ -65,20 +65,45 @@ pin, and the clock delay from the divider's clock pin to the fwd_clk pin.
 """
 
 
+MODEL_CONDITION_NOTE = """\
+The same arrivals, timed again from a run-time copy of the constraints
+without set_driving_cell, because the hand-off models are written without
+the board driver and the top level adds its own. fwd_clk stays a generated
+clock in the copy. scripts/check_lane_model.py compares the models with
+these figures. They are not judged, and the verdict above rests on the
+figures with the board driver alone."""
+
+
 class CannotRun(Exception):
     pass
 
 
-def run_corner(corner, arguments):
-    figures_path = arguments.out / "lane_skew" / f"{corner}.figures"
-    log_path = arguments.out / "lane_skew" / f"{corner}.log"
-    log_path.parent.mkdir(exist_ok=True)
+def without_board_driver(sdc_text):
+    """Return the constraints without the board driver, as the hand-off models are
+    written, and the commands that were left out."""
+    kept = []
+    dropped = []
+    for line in sdc_text.splitlines():
+        if line.strip().startswith("set_driving_cell"):
+            # Refuse a continued command, whose tail would be left behind
+            if line.rstrip().endswith("\\"):
+                raise CannotRun(f"cannot copy the constraints without '{line.strip()}', it continues on the next line")
+            dropped.append(line.strip())
+            continue
+        kept.append(line)
+    return "\n".join(kept) + "\n", dropped
+
+
+def run_corner(corner, arguments, sdc, folder, label):
+    figures_path = folder / f"{corner}.figures"
+    log_path = folder / f"{corner}.log"
+    folder.mkdir(parents=True, exist_ok=True)
     figures_path.unlink(missing_ok=True)
     environment = dict(os.environ, CORNER=corner, DB=str(arguments.db.resolve()), SPEF=str(arguments.spef.resolve()),
-                       SDC=str(arguments.sdc.resolve()), OUTPUT=str(figures_path.resolve()),
+                       SDC=str(sdc.resolve()), OUTPUT=str(figures_path.resolve()),
                        PLATFORM_DIR=str(arguments.platform_dir))
     command = ["openroad", "-no_init", "-no_splash", "-threads", str(arguments.threads), "-exit", str(TCL_SCRIPT)]
-    print(f"lane_skew: {corner}: running openroad, log {log_path}", flush=True)
+    print(f"lane_skew: {label}: running openroad, log {log_path}", flush=True)
     start = time.monotonic()
     peak_rss_kb = 0
     problem = None
@@ -116,9 +141,9 @@ def run_corner(corner, arguments):
         problem = "openroad wrote no figures"
     if problem is not None:
         errors = [line.rstrip() for line in open(log_path, errors="replace") if "Error" in line or "ERROR" in line]
-        raise CannotRun(f"{corner}: {problem}" + (": " + " | ".join(errors[-3:]) if errors else "")
+        raise CannotRun(f"{label}: {problem}" + (": " + " | ".join(errors[-3:]) if errors else "")
                         + f" (log {log_path})")
-    print(f"lane_skew: {corner}: done in {elapsed:.0f} s, {peak_rss_kb / 2**20:.2f} GB peak", flush=True)
+    print(f"lane_skew: {label}: done in {elapsed:.0f} s, {peak_rss_kb / 2**20:.2f} GB peak", flush=True)
     figures = parse_figures(corner, figures_path)
     figures["run_time_s"] = elapsed
     figures["peak_memory_gb"] = peak_rss_kb / 2**20
@@ -222,6 +247,32 @@ def corner_section(corner, figures, result):
     return lines
 
 
+def model_condition_section(figures):
+    lines = ["Models' condition, for the check of the hand-off models, not judged", "",
+             MODEL_CONDITION_NOTE, ""]
+    lines.append(f"{'pin':<13}" + "".join(f" {corner + ' ' + transition:>9}"
+                                          for corner in CORNERS for transition in TRANSITIONS))
+    for lane in LANES:
+        lines.append(f"{lane:<13}" + "".join(f" {figures[corner]['lanes'][lane][transition]:9.1f}"
+                                             for corner in CORNERS for transition in TRANSITIONS))
+    lines.append(f"{'fwd_clk':<13}" + "".join(f" {figures[corner]['fwd_clk'][transition]:9.1f}"
+                                              for corner in CORNERS for transition in TRANSITIONS))
+    lines.append("Arrivals in ps at the pin after the core_clk edge that launches it, for the rising and the")
+    lines.append("falling transition at the pin.")
+    lines.append("Sessions: " + ", ".join(f"{corner} {figures[corner]['run_time_s']:.0f} s and "
+                                         f"{figures[corner]['peak_memory_gb']:.2f} GB peak" for corner in CORNERS)
+                 + ".")
+    return lines
+
+
+def arrivals(figures):
+    return {
+        "fwd_clk_ps": {transition: round(figures["fwd_clk"][transition], 2) for transition in TRANSITIONS},
+        "lanes": {lane: {transition: round(figures["lanes"][lane][transition], 2)
+                         for transition in TRANSITIONS} for lane in LANES},
+    }
+
+
 def summary_table(results):
     lines = [f"{'item':<22} {'SS':>8} {'FF':>8}  {'limit':<14} result"]
     for lane in LANES:
@@ -280,7 +331,19 @@ def main():
         for name in ("db", "spef", "sdc"):
             if not getattr(arguments, name).is_file():
                 raise CannotRun(f"{name} file {getattr(arguments, name)} not found")
-        figures = {corner: run_corner(corner, arguments) for corner in CORNERS}
+        figures = {corner: run_corner(corner, arguments, arguments.sdc, arguments.out / "lane_skew", corner)
+                   for corner in CORNERS}
+
+        # Time each corner again without the board driver, for the models' check
+        model_sdc_text, dropped = without_board_driver(arguments.sdc.read_text())
+        model_folder = arguments.out / "lane_skew" / "model_condition"
+        model_folder.mkdir(parents=True, exist_ok=True)
+        model_sdc = model_folder / arguments.sdc.name
+        model_sdc.write_text(model_sdc_text)
+        print(f"lane_skew: models' condition: {model_sdc} leaves out "
+              + ("; ".join(dropped) if dropped else "nothing, the constraints set no driving cell"), flush=True)
+        model_figures = {corner: run_corner(corner, arguments, model_sdc, model_folder,
+                                            f"{corner} without the board driver") for corner in CORNERS}
     except CannotRun as error:
         print(f"lane_skew: cannot run: {error}", file=sys.stderr)
         text_path.write_text("\n".join(header(arguments, "CANNOT RUN") + ["", f"Cannot run: {error}", ""]))
@@ -293,6 +356,7 @@ def main():
     for corner in CORNERS:
         lines += corner_section(corner, figures[corner], results[corner]) + [""]
     lines.append(DEFINITIONS)
+    lines += model_condition_section(model_figures) + [""]
     report = "\n".join(lines)
     print()
     print(report)
@@ -302,12 +366,16 @@ def main():
         "run": arguments.run,
         "commit": arguments.commit,
         "corners": {corner: {
-            "fwd_clk_ps": {transition: round(figures[corner]["fwd_clk"][transition], 2) for transition in TRANSITIONS},
-            "lanes": {lane: {transition: round(figures[corner]["lanes"][lane][transition], 2)
-                             for transition in TRANSITIONS} for lane in LANES},
+            **arrivals(figures[corner]),
             "skew_ps": results[corner]["skews"],
             "lane_to_lane_ps": results[corner]["lane_to_lane"],
         } for corner in CORNERS},
+        "model_condition": {
+            "constraints": str(model_sdc),
+            "left_out": dropped,
+            "judged": False,
+            "corners": {corner: arrivals(model_figures[corner]) for corner in CORNERS},
+        },
         "pass": passed,
     }
     json_path.write_text(json.dumps(summary, indent=2) + "\n")
