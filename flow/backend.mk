@@ -53,6 +53,9 @@ GDS_ALLOW_EMPTY = fakeram7_2048x39
 
 PICTURE_ENV = env QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(OUT))/objects/display
 
+# Detailed routing, in the routing and ECO stages, runs on threads of its own
+OPENROAD_ROUTE = openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
+
 # Scan chains
 $(OUT)/3_scan.odb: $(OUT)/keys/scan.key
 	@echo "scan: stitching $(SCAN_CHAINS) chains by location"
@@ -83,15 +86,15 @@ $(OUT)/5_route.odb: $(OUT)/keys/route.key
 	$(PICTURE_ENV) ROUTE_STEP=global $(MEASURE) $(OUT)/logs/5_1_global.time \
 	  $(OPENROAD) -log $(OUT)/logs/5_1_global.log flow/route.tcl
 	@tail -1 $(OUT)/logs/5_1_global.time
-	@echo "route: detailed route on $(FLOW_THREADS) threads"
+	@echo "route: detailed route on $(ROUTE_THREADS) threads"
 	$(PICTURE_ENV) ROUTE_STEP=detail $(MEASURE) $(OUT)/logs/5_2_detail.time \
-	  $(OPENROAD) -log $(OUT)/logs/5_2_detail.log flow/route.tcl
+	  $(OPENROAD_ROUTE) -log $(OUT)/logs/5_2_detail.log flow/route.tcl
 	@tail -1 $(OUT)/logs/5_2_detail.time
 
 # Timing ECO on the routed database: repair, then route the changed nets
 $(OUT)/5_eco.odb: $(OUT)/keys/eco.key
-	@echo "eco: slew and hold repair on extracted parasitics, changed nets routed again"
-	$(MEASURE) $(OUT)/logs/5_3_eco.time $(OPENROAD) -log $(OUT)/logs/5_3_eco.log flow/eco.tcl
+	@echo "eco: slew and hold repair on extracted parasitics, changed nets routed again on $(ROUTE_THREADS) threads"
+	$(MEASURE) $(OUT)/logs/5_3_eco.time $(OPENROAD_ROUTE) -log $(OUT)/logs/5_3_eco.log flow/eco.tcl
 	@tail -1 $(OUT)/logs/5_3_eco.time
 
 # Lane trim, fill, database, DEF, netlist and GDS

@@ -35,6 +35,7 @@ export HOLD_CELLS            = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_A
 
 # Routing
 export ROUTE_LAYER_ADJUSTMENT = 0.25
+export ROUTE_THREADS        = 8
 export ANTENNA_ITERATIONS   = 3
 
 # Eco

@@ -12,6 +12,18 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_ROUTE_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 
+# Copy each net's wire before extraction, which rewrites the wires in place
+# and drops the router's patches. The nets that the repair leaves alone get
+# their copies back before routing.
+set saved_wires {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set copy [odb::dbWire_create $block]
+    $copy append [$net getWire]
+    dict set saved_wires [$net getName] $copy
+  }
+}
+
 # Time the routed wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -36,9 +48,9 @@ foreach net [$block getNets] {
   }
 }
 set cells_before [llength [$block getInsts]]
-set masters_before {}
+set cells {}
 foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
 # Leave the lane outputs to the sign-off timing, as in the routing stage
@@ -74,8 +86,8 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp -verb
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+      && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -87,30 +99,58 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Take the wires off every net and route them all again from the global
-# routes. Keeping the untouched nets' wires made the router route every net
-# a second time over them (over two million violations halfway through its
-# first pass, twice), and a full detailed route takes under an hour.
-set changed 0
+# Find the nets that the repair changed: new nets, nets whose pins changed,
+# and the nets of every new, resized or moved cell
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name]
+      || [dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    foreach term [$inst getITerms] {
+      if {[$term getNet] ne "NULL"} {
+        dict set changed [[$term getNet] getName] 1
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $before $name] || [dict get $before $name] ne [net_pins $net])} {
+    dict set changed $name 1
+  }
+}
+
+# Take the wires off the changed nets and give every other net its copy back
+set rerouted 0
+set kept 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-    incr changed
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {[dict exists $changed $name]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  } elseif {[dict exists $saved_wires $name]} {
+    [dict get $saved_wires $name] attach $net
+    dict unset saved_wires $name
+    incr kept
   }
 }
-set rerouted $changed
-puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $rerouted nets changed, every net routed again"
+
+# Drop the copies of the changed nets and of the nets that the repair removed
+dict for {name copy} $saved_wires {
+  odb::dbWire_destroy $copy
+}
+puts "eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $rerouted nets to route, $kept nets keep their wires"
 global_route -end_incremental
 write_db $::env(OUT)/objects/5_3_global.odb
 
-# Route in detail
+# Route the changed nets in detail. The router reads the kept wires as routed
+# and leaves them alone in its first three passes, but its first pass still
+# checks the whole block.
 puts "eco: detailed route"
 detailed_route -output_drc $reports/5_eco.drc.rpt -verbose 1
 set violations 0
