@@ -50,9 +50,9 @@ if {[info exists ::sdc_corner]} {
   set corner SS
 }
 set clock_arrival [dict get {
-  SS {core_clk {273.5 324.3} mi_clk {157.4 184.9} pclk {162.2 189.0}}
-  TT {core_clk {220.7 258.9} mi_clk {123.0 144.3} pclk {127.6 148.2}}
-  FF {core_clk {192.2 227.5} mi_clk {105.2 122.9} pclk {109.6 126.6}}
+  SS {core_clk {281.4 329.7} mi_clk {156.8 185.5} pclk {166.9 193.3}}
+  TT {core_clk {224.7 267.7} mi_clk {123.5 144.1} pclk {131.1 152.7}}
+  FF {core_clk {199.9 232.7} mi_clk {105.4 123.2} pclk {113.1 131.0}}
 } $corner]
 lassign [dict get $clock_arrival core_clk] core_early core_late
 lassign [dict get $clock_arrival mi_clk] mi_early mi_late
