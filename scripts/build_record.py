@@ -2,10 +2,11 @@
 # Build record: stage times and result checksums
 import argparse
 import hashlib
+import struct
 import sys
 from pathlib import Path
 
-STAGES = ("1_synth", "2_1_floorplan", "2_2_pdn", "3_place", "3_place_report", "3_scan", "4_1_cluster",
+STAGES = ("1_synth", "2_1_floorplan", "2_2_pdn", "3_place", "3_scan", "4_1_cluster",
           "4_2_tree", "4_3_scan", "4_4_repair", "5_1_global", "5_2_detail", "5_3_eco", "6_lane_trim",
           "6_finish", "6_gds", "lane_report", "views", "signoff")
 RESULTS = ("1_synth.v", "2_floorplan.odb", "3_place.odb", "3_scan.odb", "objects/4_2_tree.odb", "4_cts.odb",
@@ -22,6 +23,45 @@ def sha256(path):
         for block in iter(lambda: handle.read(1 << 22), b""):
             digest.update(block)
     return digest.hexdigest()
+
+
+def gds_sha256(path):
+    """Hash a GDS with the dates of its library and cell records zeroed, since the
+    stream writer stamps them with the wall clock."""
+    data = memoryview(Path(path).read_bytes())
+    digest = hashlib.sha256()
+    position = done = 0
+    while position + 4 <= len(data):
+        length, kind = struct.unpack_from(">HH", data, position)
+        if length < 4:
+            raise ValueError(f"{path}: record of {length} bytes at {position}")
+        if kind in (0x0102, 0x0502):
+            digest.update(data[done:position + 4])
+            digest.update(bytes(length - 4))
+            done = position + length
+        position += length
+        if kind == 0x0400:
+            break
+    digest.update(data[done:])
+    return digest.hexdigest()
+
+
+def spef_sha256(path):
+    """Hash a SPEF without its *DATE line, which the writer fills with the wall clock."""
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for line in handle:
+            if not line.startswith(b"*DATE "):
+                digest.update(line)
+    return digest.hexdigest()
+
+
+def content_sha256(path):
+    if path.suffix == ".gds":
+        return gds_sha256(path)
+    if path.suffix == ".spef":
+        return spef_sha256(path)
+    return sha256(path)
 
 
 def main():
@@ -52,7 +92,8 @@ def main():
         lines.append(f"{stage:<16}{seconds:>10.0f}{peak_kb / 1024 / 1024:>10.1f}")
 
     # Hash the stage results and the views
-    lines += ["", "sha256 of the stage results and views"]
+    lines += ["", "sha256 of the stage results and views; a GDS is hashed with its library and cell",
+              "dates zeroed, and a SPEF without its *DATE line, since both carry the time of writing"]
     for name in RESULTS + tuple(f"handoff/{view}" for view in VIEWS):
         path = arguments.out / name
         if not path.is_file():
@@ -60,7 +101,7 @@ def main():
             lines.append(f"{'missing':<64}  {name}")
             continue
         print(f"build_record: hashing {name}", flush=True)
-        lines.append(f"{sha256(path)}  {name}")
+        lines.append(f"{content_sha256(path)}  {name}")
 
     arguments.report.parent.mkdir(parents=True, exist_ok=True)
     arguments.report.write_text("\n".join(lines) + "\n")
