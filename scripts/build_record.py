@@ -89,7 +89,7 @@ def main():
         except (IndexError, ValueError):
             print(f"build_record: cannot parse {path}: {fields}", file=sys.stderr)
             return 1
-        lines.append(f"{stage:<16}{seconds:>10.0f}{peak_kb / 1024 / 1024:>10.1f}")
+        lines.append(f"{stage:<16}{seconds:>10.0f}{peak_kb / 1e6:>10.1f}")
 
     # Hash the stage results and the views
     lines += ["", "sha256 of the stage results and views; a GDS is hashed with its library and cell",
