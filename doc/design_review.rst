@@ -7,9 +7,9 @@ ordinary operation, limits and errors, mode changes, and the budgets across boun
 and corners. Rows R1 to R12 are the faults found in that check, and rows S1 to S5 those
 found in a second check of the revised specification. Rows T1 to T9 are the faults that
 the first full layout pass (run route-2) showed in the clock, hold, lane and size plans,
-and in the deliverables' checks, and rows T10 to T14 those of the later layouts and of
-the deliverables' own checks, each reworked in the specification's Clock tree,
-Floorplan and Verification sections. Every fix is part of the
+and in the deliverables' checks, rows T10 to T14 those of the later layouts and of the
+deliverables' own checks, and rows T15 to T19 those of the rebuild of release 1.0, each
+reworked in the specification's Clock tree, Floorplan and Verification sections. Every fix is part of the
 `Specification <specification.html>`__ and the `Interface <interface.html>`__.
 
 A blocking fault fails a requirement. A redesign fault would have cost a redesign if
@@ -115,8 +115,8 @@ it leaves out, is listed under Verification in the specification.
        about 280 ps.
      - Sign-off timing of the lane ports at SS and FF, and the lane skew report on the
        routed design (``make lane-report``), which fails on a lane moved out of its
-       window (T13). release-1.0: lane output setup +1.3 ps at FF and hold +2.0 ps at SS in
-       sign-off; lane report PASS, -35.8 ps at SS and -11.0 ps at FF
+       window (T13). release-1.0.1: lane output setup +1.4 ps at FF and hold +2.6 ps at SS in
+       sign-off; lane report PASS, -35.3 ps at SS and -10.8 ps at FF
    * - R11
      - The macros take 81,287 um2, and two upright rows with a 9 um channel need 342
        um of height. 52% then gives about 505 x 342 um (1.48:1). 1.6:1 at 52% would
@@ -302,3 +302,55 @@ it leaves out, is listed under Verification in the specification.
      - release-1.0's second whole sign-off run (views of a6f51e4): rebuilt 6 of 6;
        its first run, with route-4's views still committed, failed rebuilt, which shows
        the check working
+   * - T15
+     - Two builds from an empty build folder gave different layouts: route-4 and
+       release-1.0 repeated the netlist and the placement, but their scan stages'
+       databases differed in 511 bytes, and detailed routing then gave other routes, so
+       a clean rebuild of the release failed the rebuilt check.
+     - Blocking
+     - The scan stage destroyed its unloaded ties in a Python set's hash order, which
+       changes from process to process, and the next repair buffers took the freed ids
+       in that order. The ties are now removed in name order, and the Makefile fixes
+       PYTHONHASHSEED. The build record (``make build-record``) gives every stage
+       result's checksum.
+     - The old stage twice with seeds 1 and 2: 580 bytes apart. The new flow with seeds
+       1 and 2: identical from synthesis through global routing (runs/release-1.0.1.rst).
+       release-1.0.1 (clean clone, 8 threads): the same global-route and detailed-route
+       databases; detailed routing alike on 4 and 8 threads. The second whole build is
+       yet to be compared.
+   * - T16
+     - The ECO stage routed every net again after its repair (release-1.0: 3,359 s and
+       22.7 GB), since the router had routed every net a second time over the kept
+       wires.
+     - Minor
+     - ``extract_parasitics`` rewrites every wire in place and drops the router's
+       patches. The stage copies each wire before extracting, gives the copies back to
+       the nets that the repair left alone, and routes only the changed nets.
+     - release-1.0's database: no change, 0 nets routed and 0 violations; the repair,
+       350 nets routed, 89,989 kept, 0 violations, 2,429 s. release-1.0.1: 362 nets routed, 90,268 kept, 0 violations, 1,343 s.
+   * - T17
+     - The hand-off models' check compared the models, written without the driving cell
+       on core_clk, with the lane report, which times with it, and missed its 3 ps by
+       0.52 ps at SS (release-1.0: 3.52 ps).
+     - Minor
+     - The lane report also times the models' condition, and the check compares with
+       that. ``make model-fault`` shows the check failing on a lane arc moved by 5 ps.
+     - release-1.0's models: 1.81 ps at SS, 0.60 ps at FF. release-1.0.1: 1.83 and 0.62 ps; ``make model-fault`` PASS.
+   * - T18
+     - core_clk's port registers spread by 46.9 ps at SS against 50 ps (release-1.0),
+       earliest the ready reset's synchronizer, on a branch that the tree stage left
+       19.4 ps ahead of its aim.
+     - Minor
+     - Branches and gate-level cells get the number of pads nearest to their lead,
+       not their lead cut down to whole pads.
+     - Tree stage of the repeat builds: branches within -8.9 to +5.9 ps of their aims,
+       that branch +2.4 ps. release-1.0.1's sign-off: port skew 37.9 ps at SS; the cost is core_clk skew,
+       79.5 ps at SS against 80.
+   * - T19
+     - The lanes keep under 2 ps of output setup at FF and of output hold at SS.
+     - Minor
+     - No change. The sign-off paths show that the timer credits the shared tree's rise
+       and fall difference, so balancing the cluster's feed would not help, and that the
+       window is bounded by the derate on the unshared output paths and by the clock
+       path's corner drift (specification, lane window section).
+     - release-1.0's sign-off paths at SS and FF. release-1.0.1: +1.4 ps output setup at FF, +2.6 ps output hold at SS.

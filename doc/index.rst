@@ -17,3 +17,5 @@ and 24 SRAM macros.
   their fixes and the runs that cover them.
 * `Release 1.0 note <release-1.0.html>`__ says what release 1.0 holds, which checks
   were run and what stays open.
+* `Release 1.0.1 note <release-1.0.1.html>`__ says what changed from 1.0 and why, what
+  its first build showed and what stays open.

@@ -1299,6 +1299,7 @@ sign-off times it, and keeps the candidate with the highest worst lane slack ove
 and FF. A slower flavour delays fwd_clk about three times as much at SS as at FF. On
 route-4 it chose the inverter at L, the delay buffer at R and the output buffer at L,
 for a worst lane slack of +1.51 ps (output setup at FF) and +1.81 ps of output hold at SS.
+On release-1.0.1 it chose the same flavours, for +1.36 ps and +2.56 ps.
 
 What bounds the window was read from release 1.0's sign-off paths, timed with the
 derates as sign-off times them. The table gives the unshared delays from the cluster's
@@ -1377,6 +1378,16 @@ against each fwd_clk edge, and the row of largest magnitude is judged. Lane to l
 the spread of the six data arrivals of a corner. Under the rows of each corner, the
 report gives the latency of each launch flop and of the divider, and the delay from each
 of them to its pin.
+
+The report then times SS and FF again from a run-time copy of the constraints without
+set_driving_cell, in sessions of their own, and lists each lane's and fwd_clk's arrival
+at the pin under a heading of its own. These figures are not judged. They are the
+condition under which the hand-off models are written, since the top level puts its own
+driver ahead of the core_clk pin, and ``scripts/check_lane_model.py`` compares the
+models' lane skew with them within 3 ps. The check cannot read the models at the
+driver's transition instead, because their arcs are tables over the load alone. ``make
+model-fault`` moves one lane arc of the SS model by 5 ps in a copy and passes only if the
+check fails on it and passes on the unchanged copy.
 
 
 Budgets
