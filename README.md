@@ -26,7 +26,7 @@ Python set's hash order, the ECO stage routes only the nets that its repair chan
 clock tree pads branches to the nearest pad, and the hand-off models' check compares
 like with like (doc/release-1.0.1.rst). Its first build, run release-1.0.1, is `make
 signoff RUN=release-1.0.1 SIGNOFF_FLAGS='--release --record'` from a clean clone of
-commit e449c6e with an empty build folder (00:53 to 02:53 UTC on 2026-12-27). Every stage and own check passed, and the hand-off models' check too; the sign-off command refused the release bars together with `--record` inside it. On the same layout, with its views committed (9b446d1), the whole run with the release bars passed 29 groups, rebuilt 6 of 6, and failed only the record check, against route-4's power figure (100.06 mW against 96.01); the `--record` run ended SIGNOFF PASS and wrote runs/signoff.csv. Its views, lane
+commit e449c6e with an empty build folder (00:53 to 02:53 UTC on 2026-12-27). Every stage and own check passed, the hand-off models' check too, and make ended with status 2: the sign-off command refused the release bars together with `--record` inside it, and the build record failed on a time file that `make signoff` never writes (fixed since). On the same layout, with its views committed (9b446d1), the whole run with the release bars passed 29 groups, rebuilt 6 of 6, and failed only the record check, against route-4's power figure (100.06 mW against 96.01); the `--record` run ended SIGNOFF PASS and wrote runs/signoff.csv. Its views, lane
 report and sign-off record are committed here (handoff/, runs/signoff.csv). The second
 clean build, from this commit, which must end with make's status 0, SIGNOFF PASS and the first build's
 checksums, has not been run yet. RTL freeze is declared at commit 0ab7dd6, and the
