@@ -128,9 +128,12 @@ core_height = rows * site_height
 core_width = (macro_area + planned_area) / (setting("CORE_UTILIZATION_PCT") / 100 * core_height)
 core_width = max(core_width, 2 * quadrant_width + 60)
 
-# Keep the outline fixed once the RTL is frozen
+# The outline is frozen with the RTL: CORE_WIDTH_UM gives the core's width, and the
+# width derived above is printed beside it only for comparison
+derived_width = core_width
 if env.get("CORE_WIDTH_UM", "").strip():
     core_width = setting("CORE_WIDTH_UM")
+    print(f"floorplan: core width {core_width:.3f} um from CORE_WIDTH_UM (the cell area would give {derived_width:.3f} um)")
 core_width = math.ceil(core_width / site_width) * site_width
 die_width = core_width + 2 * margin
 die_height = core_height + 2 * margin

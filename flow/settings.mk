@@ -21,7 +21,7 @@ export PASS_BUFFER_CELL     = BUFx2_ASAP7_75t_R A Y
 # Floorplan
 export CORE_UTILIZATION_PCT = 52
 export CELL_AREA_GROWTH     = 1.18
-export CORE_WIDTH_UM        =
+export CORE_WIDTH_UM        = 532.224
 export DIE_MARGIN_UM        = 2.16
 export MIDDLE_CHANNEL_UM    = 9.0
 export PIN_CHANNEL_UM       = 20.0

@@ -69,11 +69,17 @@ module fujara_sfn
     .rst_n_out (core_reset_n)
   );
 
-  // The readies get a synchronizer of their own, so that the path to ifft_ready
-  // does not run through the core reset's buffer tree.
+  // Each ready also gets a synchronizer of its own, asserted at once by the
+  // interface's own reset, so that no port accepts a transfer once that reset is
+  // asserted. Every other synchronizer output falls after a rising edge of its clock,
+  // so a reset reaches its registers, and the logic of other resets behind them, on
+  // a clock edge. The ready synchronizers gate their port alone, and keep the path to
+  // ifft_ready out of the core reset's buffer tree.
   logic ready_reset_n;
+  logic mi_ready_reset_n;
+  logic p_ready_reset_n;
 
-  sfn_reset_sync u_reset_ready (
+  sfn_reset_sync #(.ASYNC_ASSERT(1'b1)) u_reset_ready (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .rst_n_out (ready_reset_n)
@@ -97,6 +103,12 @@ module fujara_sfn
     .rst_n_out (mi_reset_n)
   );
 
+  sfn_reset_sync #(.ASYNC_ASSERT(1'b1)) u_reset_mi_ready (
+    .clk       (mi_clk),
+    .rst_n_in  (mi_rst_n),
+    .rst_n_out (mi_ready_reset_n)
+  );
+
   sfn_reset_sync u_reset_mi_core (
     .clk       (mi_clk),
     .rst_n_in  (mi_rst_n && core_rst_n),
@@ -113,6 +125,12 @@ module fujara_sfn
     .clk       (pclk),
     .rst_n_in  (presetn),
     .rst_n_out (p_reset_n)
+  );
+
+  sfn_reset_sync #(.ASYNC_ASSERT(1'b1)) u_reset_p_ready (
+    .clk       (pclk),
+    .rst_n_in  (presetn),
+    .rst_n_out (p_ready_reset_n)
   );
 
   sfn_reset_sync u_reset_p_core (
@@ -152,6 +170,7 @@ module fujara_sfn
     .clk        (mi_clk),
     .rst_n      (mi_reset_n),
     .link_rst_n (mi_core_reset_n),
+    .ready_rst_n (mi_ready_reset_n),
     .s_tdata    (mi_tdata),
     .s_tkeep    (mi_tkeep),
     .s_tlast    (mi_tlast),
@@ -189,6 +208,7 @@ module fujara_sfn
   ) u_apb (
     .pclk          (pclk),
     .p_rst_n       (p_reset_n),
+    .p_ready_rst_n (p_ready_reset_n),
     .p_core_rst_n  (p_core_reset_n),
     .p_mi_rst_n    (p_mi_reset_n),
     .apb_paddr     (apb_paddr),

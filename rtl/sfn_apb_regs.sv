@@ -7,6 +7,7 @@ module sfn_apb_regs
 ) (
   input  logic               pclk,
   input  logic               p_rst_n,
+  input  logic               p_ready_rst_n,
   input  logic               p_core_rst_n,
   input  logic               p_mi_rst_n,
   input  logic [11:0]        apb_paddr,
@@ -201,7 +202,9 @@ module sfn_apb_regs
     end
   end
 
-  assign apb_pready = p_rst_n & response_valid;
+  // p_rst_n falls after a rising edge of pclk; p_ready_rst_n, presetn through a
+  // synchronizer of its own, falls at once.
+  assign apb_pready = p_ready_rst_n & p_rst_n & response_valid;
 
   // Write the registers
   always_ff @(posedge pclk) begin

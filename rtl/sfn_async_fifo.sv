@@ -38,7 +38,8 @@ module sfn_async_fifo #(
     assert (DEPTH >= 4 && (1 << ADDR_WIDTH) == DEPTH);
   end
 
-  // Write side
+  // Write side. wr_rst_n and rd_rst_n fall and rise only after a rising edge of their
+  // own clock, so wr_ready and rd_valid change only after those edges too.
   assign full     = wr_gray == {~rd_gray_in_wr[PTR_WIDTH-1:PTR_WIDTH-2], rd_gray_in_wr[PTR_WIDTH-3:0]};
   assign wr_ready = wr_rst_n & ~full;
   assign push     = wr_valid & wr_ready;

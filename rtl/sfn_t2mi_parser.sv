@@ -8,6 +8,7 @@ module sfn_t2mi_parser
   input  logic               clk,
   input  logic               rst_n,
   input  logic               link_rst_n,
+  input  logic               ready_rst_n,
   input  logic [63:0]        s_tdata,
   input  logic [7:0]         s_tkeep,
   input  logic               s_tlast,
@@ -58,8 +59,10 @@ module sfn_t2mi_parser
   logic        finish_length_error;
   logic        finish_other;
 
-  // Accept a beat unless a finished record waits for FIFO space
-  assign s_tready = link_rst_n & ~(rec_valid & ~rec_ready);
+  // Accept a beat unless a finished record waits for FIFO space. rst_n and link_rst_n
+  // fall after a rising edge of clk; ready_rst_n, the stream's own reset mi_rst_n
+  // through a synchronizer of its own, falls at once.
+  assign s_tready = ready_rst_n & link_rst_n & ~(rec_valid & ~rec_ready);
   assign beat     = s_tvalid & s_tready;
   assign first_beat = beat_count == 11'd0;
 

@@ -8,6 +8,9 @@ import odb
 UTILIZATION_PCT = 52.0
 UTILIZATION_TOLERANCE_PCT = 3.0
 ASPECT_RANGE = (1.4, 1.7)
+# The outline frozen with the RTL (the specification's Outline section), in um
+FROZEN_CORE_UM = (532.224, 342.360)
+FROZEN_DIE_UM = (536.544, 346.680)
 PIN_CHANNEL_MIN_UM = 18.0
 HALO_MIN_UM = 2.0
 TAP_DISTANCE_UM = 30.0
@@ -78,6 +81,22 @@ report("settings/pin_layers", all(name and "M2" <= name <= "M7" for name in pin_
 core = block.getCoreArea()
 core_width, core_height = microns(core.dx()), microns(core.dy())
 aspect = core_width / core_height
+die = block.getDieArea()
+die_width, die_height = microns(die.dx()), microns(die.dy())
+
+
+def same_size(measured, frozen):
+    # equal to the database unit
+    return all(round(m * dbu) == round(f * dbu) for m, f in zip(measured, frozen))
+
+
+report("outline/frozen_core", same_size((core_width, core_height), FROZEN_CORE_UM),
+       f"core {core_width:.3f} x {core_height:.3f} um, frozen {FROZEN_CORE_UM[0]:.3f} x {FROZEN_CORE_UM[1]:.3f}")
+report("outline/frozen_die", same_size((die_width, die_height), FROZEN_DIE_UM),
+       f"die {die_width:.3f} x {die_height:.3f} um, frozen {FROZEN_DIE_UM[0]:.3f} x {FROZEN_DIE_UM[1]:.3f}")
+setting_width = settings.get("CORE_WIDTH_UM", "")
+report("settings/core_width", setting_width != "" and round(float(setting_width) * dbu) == round(FROZEN_CORE_UM[0] * dbu),
+       f"CORE_WIDTH_UM {setting_width or 'empty'}, frozen {FROZEN_CORE_UM[0]:.3f}")
 report("outline/aspect", ASPECT_RANGE[0] <= aspect <= ASPECT_RANGE[1],
        f"core {core_width:.1f} x {core_height:.1f} um, aspect {aspect:.3f}")
 

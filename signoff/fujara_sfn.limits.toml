@@ -131,7 +131,14 @@ value = "bench_max_emission_latency_max_cycles - bench_min_emission_latency_min_
 max = 0
 
 # outline fixed at RTL freeze: 52% utilization at about 1.6:1 gives a die of
-# 536.544 x 346.680 um (core 532.224 x 342.360 um)
+# 536.544 x 346.680 um (core 532.224 x 342.360 um); bounded from both sides,
+# since the macro rows fix the height and the area then fixes the width
 [[goal]]
 figure = "die_area_um2"
+min = 186008
 max = 186010
+
+[[goal]]
+figure = "core_area_um2"
+min = 182211
+max = 182214
