@@ -7,7 +7,7 @@ CONFIG := signoff/fujara_sfn.toml
 export PYTHONHASHSEED := 0
 
 .PHONY: all ci bench mutants coverage function model-test four-state early signoff lock docs help \
-  scan-flush four-state-netlist layout-targets macro-activity lane-report lane-fault model-fault pin-order views views-publish latency build-record
+  scan-flush four-state-netlist layout-targets macro-activity lane-report lane-fault model-fault floorplan-fault pin-order views views-publish latency build-record
 
 all: flow
 
@@ -29,6 +29,7 @@ help:
 	@echo "make lane-fault  the lane report on a slowed lane and on missing parasitics: both must fail"
 	@echo "make model-fault the model check on a late lane arc and on a report without the models'"
 	@echo "                 condition: both must fail, and the unchanged models must pass"
+	@echo "make floorplan-fault the floorplan check on a narrowed outline and a changed width: both must fail"
 	@echo "make pin-order   pin order view of the routed block (RUN=name COMMIT=hash)"
 	@echo "make latency     emission latency by channel, mode and offset on the RTL and the final netlist"
 	@echo "make views       hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC (RUN=name COMMIT=hash)"
@@ -60,7 +61,7 @@ model-test:
 early: place
 	signoff run $(CONFIG) --early $(OUT)/3_place.odb
 
-ci: function model-test four-state flow early
+ci: function model-test four-state flow early floorplan-fault
 
 # Checks of the final layout that the sign-off command does not make
 scan-flush: $(OUT)/6_final.gds
@@ -96,6 +97,11 @@ lane-fault: $(OUT)/6_final.gds
 # condition. It reads the views and the lane report as make views left them.
 model-fault:
 	tests/model_fault/run.sh $(OUT)/handoff $(OUT)/handoff/lane_skew.json $(OUT)/model_fault $(FUNC_SDC)
+
+# The floorplan check on a copy narrowed by one site and on a changed width
+# setting: both must fail
+floorplan-fault: $(OUT)/2_floorplan.odb
+	tests/floorplan_fault/run.sh $(OUT)/2_floorplan.odb $(OUT)/floorplan_fault
 
 # Pin order view of the routed block
 pin-order: $(OUT)/6_final.gds

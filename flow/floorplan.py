@@ -134,7 +134,9 @@ derived_width = core_width
 if env.get("CORE_WIDTH_UM", "").strip():
     core_width = setting("CORE_WIDTH_UM")
     print(f"floorplan: core width {core_width:.3f} um from CORE_WIDTH_UM (the cell area would give {derived_width:.3f} um)")
-core_width = math.ceil(core_width / site_width) * site_width
+# Round up to whole sites; the tolerance keeps a width that is already whole, such
+# as the frozen one, from gaining a site to floating-point error
+core_width = math.ceil(core_width / site_width - 1e-6) * site_width
 die_width = core_width + 2 * margin
 die_height = core_height + 2 * margin
 
