@@ -386,7 +386,7 @@ def net_values(functions, cells, drivers, port_values, held):
 
 
 def known_after_reset():
-    """Find the flops that the resets clear at their first clock edge in functional mode,
+    """Find the flops that the resets clear by their second clock edge in functional mode,
     and that stay known once the resets are released while the ports carry known values.
 
     A flop stays known when its D input and the enables of the clock gates above it
@@ -408,6 +408,14 @@ def known_after_reset():
                 held[(cell_id, "QN")] = 1
             elif by_ports(pins.get("SETN")) == 0:
                 held[(cell_id, "QN")] = 0
+
+    # An edge-asserted synchronizer's second stage takes the first stage's level at the
+    # first edge in reset, and the registers behind it clear at the second
+    first_edge = net_values(functions, cells, drivers, asserted, dict(held))
+    for cell_id in sorted(asynchronous):
+        pins = cells[cell_id][2]
+        if (cell_id, "QN") not in held and first_edge(pins.get("D")) is not None:
+            held[(cell_id, "QN")] = 1 - first_edge(pins.get("D"))
     during = net_values(functions, cells, drivers, asserted, held)
     after = net_values(functions, cells, drivers, released,
                        {key: 1 - value for key, value in held.items()})
@@ -432,7 +440,7 @@ def known_after_reset():
                 return None
         return None
 
-    # Registers that the first clock edge in reset sets to a constant
+    # Registers that the reset sets to a constant
     cleared = set()
     roots = {}
     registers = 0
