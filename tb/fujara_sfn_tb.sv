@@ -560,6 +560,7 @@ module fujara_sfn_tb;
     logic [127:0] q;
     if (!cfg_valid) begin
       if (cfg_valid_deadline >= 0) fail("bench: PPS edge while the register copy may be refreshing");
+      if (s - p_reset_asserted <= 3) fail("bench: PPS edge too close to a presetn assertion");
       return;
     end
     if (s - changed_time_base < CONFIG_SETTLE) fail("bench: PPS edge too close to a time base register write");
@@ -635,10 +636,18 @@ module fujara_sfn_tb;
 
   longint core_reset_asserted = 0;
   longint core_reset_released = 0;
+  longint p_reset_asserted = -100000;
   bit core_in_reset = 1;
   bit p_in_reset = 1;
   bit mi_in_reset = 1;
   bit need_cycle0 = 1;
+
+  // times of the last assertions and edges, in ns
+  real core_reset_time = -1.0;
+  real mi_reset_time = -1.0;
+  real core_edge_time = 0.0;
+  real mi_edge_time = -1.0;
+  int mi_edges_in_core_reset = 0;
 
   // IFFT driver state
   class IfftJob;
@@ -740,6 +749,8 @@ module fujara_sfn_tb;
 
   task automatic assert_resets(bit core, bit mi, bit p);
     if (core) begin
+      core_reset_time = $realtime;
+      mi_edges_in_core_reset = 0;
       core_rst_n = 0;
       core_in_reset = 1;
       core_reset_asserted = abs_cycle;
@@ -750,6 +761,7 @@ module fujara_sfn_tb;
       clear_model_after_core_reset();
     end
     if (mi) begin
+      mi_reset_time = $realtime;
       mi_rst_n = 0;
       mi_in_reset = 1;
       mi_reset_packet_abort();
@@ -770,6 +782,7 @@ module fujara_sfn_tb;
     if (p) begin
       presetn = 0;
       p_in_reset = 1;
+      p_reset_asserted = abs_cycle;
       cfg_valid = 0;
       cfg_valid_deadline = -1;
       for (int c = 0; c < NUM_CHANNELS; c++) begin
@@ -1071,6 +1084,7 @@ module fujara_sfn_tb;
     int idx;
     logic [95:0] raw;
     int frame_idx;
+    bit unmodelled;
   } packet_t;
 
   beat_t mi_beats [$];
@@ -1080,6 +1094,7 @@ module fujara_sfn_tb;
   int mi_gap_left = 0;
   bit mi_beat_taken = 0;
   int mi_ready_low_cycles = 0;
+  real mi_packet_end_time = -1.0;
   int mi_beats_accepted = 0;
   logic [7:0] packet_bytes [$];
 
@@ -1110,6 +1125,7 @@ module fujara_sfn_tb;
     int payload_bytes;
     int frame_idx;
     int kind;
+    bit unmodelled;
   } packet_request_t;
 
   packet_request_t packet_requests [$];
@@ -1166,6 +1182,7 @@ module fujara_sfn_tb;
     info.frame_idx = 0;
     info.is_timestamp = 0;
     info.kind = r.kind;
+    info.unmodelled = r.unmodelled;
     case (r.form)
       0: begin
         payload.push_back(8'h00);
@@ -1213,6 +1230,7 @@ module fujara_sfn_tb;
     r.payload_bytes = 11;
     r.frame_idx = 0;
     r.kind = PACKET_TIMESTAMP;
+    r.unmodelled = 0;
     packet_requests.push_back(r);
   endfunction
 
@@ -1238,6 +1256,7 @@ module fujara_sfn_tb;
     r.payload_bytes = payload_bytes;
     r.frame_idx = frame_idx;
     r.kind = kind;
+    r.unmodelled = 0;
     packet_requests.push_back(r);
   endfunction
 
@@ -1249,27 +1268,67 @@ module fujara_sfn_tb;
     send_packet(packet_type, stream, 3, 11, payload_bytes, kind);
   endfunction
 
+  // An L1-current packet with one beat in every mi_clk cycle
+  function automatic void send_frame_start_unbroken(int c, int idx, int frame_idx, int payload_bytes);
+    packet_request_t r;
+    send_packet(8'h10, c, idx, frame_idx, payload_bytes, PACKET_FRAME);
+    r = packet_requests.pop_back();
+    r.gap_every = 0;
+    packet_requests.push_back(r);
+  endfunction
+
+  // A timestamp that the model does not queue. The run that sends it judges the
+  // target's outcome from the counters itself.
+  task automatic send_unmodelled_target(int c, int idx, logic [95:0] target, output logic [95:0] actual);
+    packet_request_t r;
+    logic [31:0] seconds;
+    logic [31:0] offset_out;
+    int subseconds;
+    timestamp_for(target, reg_offset[c], 0, seconds, subseconds, offset_out, actual);
+    send_timestamp(c, idx, seconds, subseconds);
+    r = packet_requests.pop_back();
+    r.unmodelled = 1;
+    packet_requests.push_back(r);
+  endtask
+
   task automatic wait_mi_idle();
     while (mi_beats.size() > 0 || packet_requests.size() > 0) @(posedge mi_clk);
     repeat (2) @(posedge mi_clk);
   endtask
 
+  // mi_rst_n drops mi_tready at once. core_rst_n drops it after the first rising edge
+  // of mi_clk that follows the assertion (or the next, if they share a time step), and a
+  // beat taken at that edge belongs to the packet.
+  function automatic bit mi_side_refuses();
+    return mi_in_reset || (core_in_reset && mi_edges_in_core_reset > 1);
+  endfunction
+
   always @(posedge mi_clk) begin
+    mi_edge_time = $realtime;
+    if (core_in_reset && $realtime > core_reset_time) mi_edges_in_core_reset++;
     mi_beat_taken = 0;
     if (mi_tvalid && mi_tready) begin
       mi_beat_taken = 1;
       mi_beats_accepted++;
-      if ((mi_in_reset || core_in_reset) && resets_acted) fail("mi_tready high while the T2-MI side is in reset");
+      if (mi_side_refuses() && resets_acted) fail("mi_tready high while the T2-MI side is in reset");
       if (mi_tlast) packet_finished();
     end
-    if ((mi_in_reset || core_in_reset) && mi_tready && resets_acted) fail("mi_tready high during reset");
+    if (mi_side_refuses() && mi_tready && resets_acted) fail("mi_tready high during reset");
     if (mi_tvalid && !mi_tready && !mi_in_reset && !core_in_reset) mi_ready_low_cycles++;
+  end
+
+  // mi_tready changes only in the time step of a rising edge of mi_clk, apart from its
+  // fall when mi_rst_n asserts
+  always @(mi_tready) begin
+    if (resets_acted && $realtime != mi_edge_time && !(mi_tready === 1'b0 && $realtime == mi_reset_time))
+      fail($sformatf("mi_tready changed to %b at %0.3f ns, between rising edges of mi_clk", mi_tready, $realtime));
   end
 
   task automatic packet_finished();
     packet_t p;
     record_t r;
     longint due;
+    mi_packet_end_time = $realtime;
     if (mi_packets.size() == 0) begin
       fail("bench: packet end without a packet");
       return;
@@ -1283,6 +1342,13 @@ module fujara_sfn_tb;
       PACKET_OTHER: cnt_other++;
       default: begin
         cnt_records_kept++;
+        // A last beat taken at the edge that brings core_rst_n to the parser is counted,
+        // and its record is cleared from the parser before it reaches the FIFO.
+        if (core_in_reset) begin
+          note("model: record of a packet ended as core_rst_n asserted is lost");
+          return;
+        end
+        if (p.unmodelled) return;
         due = abs_cycle + RECORD_SETTLE;
         if (records_in_flight.size() > 0 && records_in_flight[$].due + 60 > due) due = records_in_flight[$].due + 60;
         r.due = due;
@@ -1528,6 +1594,9 @@ module fujara_sfn_tb;
     samples_taken[c]++;
     samples_taken_total++;
     if (core_in_reset) fail($sformatf("IFFT sample taken on channel %0d during core reset", c));
+    // presetn clears the core's copy at the second rising edge after its assertion, and
+    // ifft_ready follows one edge later. A sample taken up to then is flushed with the writer.
+    if (!cfg_valid && cfg_valid_deadline < 0 && abs_cycle - p_reset_asserted <= 3) return;
     if (!cfg_valid) begin
       if (cfg_valid_deadline >= 0) cfg_valid = 1;
       else fail($sformatf("IFFT sample taken on channel %0d while the register copy is invalid", c));
@@ -2018,7 +2087,7 @@ module fujara_sfn_tb;
     longint start;
     int finished;
     if (need_cycle0) begin
-      // The lanes still show the old word until the first edge after the reset asserts.
+      // The lanes show the old word until the second edge after the reset asserts.
       if (lane_frame && abs_cycle > core_reset_asserted + 1) begin
         cycle0 = abs_cycle - 80;
         slot = 0;
@@ -2077,6 +2146,7 @@ module fujara_sfn_tb;
 
   always @(posedge core_clk) begin
     abs_cycle = abs_cycle + 1;
+    core_edge_time = $realtime;
     slot = (slot == 79) ? 0 : slot + 1;
     if (ifft_valid && ifft_ready[ifft_channel]) begin
       writer_take(int'(ifft_channel), ifft_symbol_start, ifft_superframe_start, int'(ifft_superframe_idx));
@@ -3312,12 +3382,159 @@ module fujara_sfn_tb;
     for (int c = 0; c < channel_count; c++) wait_match(c, previous[c], m[c] - abs_cycle + 400, $sformatf("idx %0d", idx));
   endtask
 
+  // ---------------------------------------------------------------------------------
+  // record pop in the cycle of an mi_rst_n assertion
+
+  localparam real MI_PERIOD_NS = 6.4;
+  localparam int POP_REFUSED = 0;
+  localparam int POP_JOINED = 1;
+  localparam int POP_LOST = 2;
+
+  // time of the rising edge that begins core cycle n
+  function automatic real edge_time(longint n);
+    return core_edge_time + real'(n - abs_cycle) * core_period_ns;
+  endfunction
+
+  function automatic real magnitude(real x);
+    return (x < 0.0) ? -x : x;
+  endfunction
+
+  function automatic string pop_name(int outcome);
+    case (outcome)
+      POP_REFUSED: return "refused by the full queue";
+      POP_JOINED: return "joined the queue";
+      default: return "lost";
+    endcase
+  endfunction
+
+  task automatic wait_until(longint cycle, string what);
+    if (abs_cycle > cycle) fail($sformatf("bench: %s planned for cycle %0d, now %0d", what, rel(cycle), now_rel()));
+    wait_cycles(cycle - abs_cycle);
+  endtask
+
+  // A pop trial on channel c. The queue holds head A and three more targets, and the
+  // decision of test m drops A in cycle m + 3 (T(m - 80) < A <= T(m), and A was tested
+  // before). Timestamp P ends on the stream offset_ns before cycle m - 27, in which
+  // mi_rst_n is asserted. A record popped in cycle q joins in cycle q + 31, so P popped
+  // earlier is refused by the full queue, P popped in cycle m - 27 joins after A has
+  // left, and P still in the FIFO is lost.
+  task automatic record_pop_trial(real wanted_ns, output int outcome, output real offset_ns);
+    int c;
+    longint m;
+    real last_beat;
+    real best;
+    int base;
+    int counts [3];
+    logic [31:0] data;
+    logic [95:0] actual;
+
+    // choose the test and the edge of P's last beat
+    best = 1.0e9;
+    c = 0;
+    m = 0;
+    last_beat = 0.0;
+    // Tests of one channel fall 80 cycles apart, which moves the mi_clk edges by 3.2 ns
+    // against them, and the four channels' tests lie 20 cycles apart, which adds 0.8 ns.
+    for (int probe = 0; probe < channel_count; probe++) begin
+      for (int t = 0; t < 8; t++) begin
+        longint test;
+        real cycle_start;
+        int first_edge;
+        test = next_test(probe, abs_cycle + 600) + 80 * t;
+        cycle_start = edge_time(test - 27);
+        first_edge = int'((cycle_start - 30.0 - mi_edge_time) / MI_PERIOD_NS);
+        for (int i = first_edge; i < first_edge + 6; i++) begin
+          real mi_edge;
+          mi_edge = mi_edge_time + MI_PERIOD_NS * real'(i);
+          if (mi_edge < cycle_start - 1.0 && magnitude(mi_edge - cycle_start - wanted_ns) < best) begin
+            best = magnitude(mi_edge - cycle_start - wanted_ns);
+            c = probe;
+            m = test;
+            last_beat = mi_edge;
+            offset_ns = mi_edge - cycle_start;
+          end
+        end
+      end
+    end
+    if (best > 0.45) fail($sformatf("bench: no mi_clk edge within 0.45 ns of %0.2f ns before a pop trial's cycle", -wanted_ns));
+    base = cnt_dropped[c];
+
+    // fill the queue
+    wait_until(m - 450, "pop trial queue");
+    send_unmodelled_target(c, 1, time_at(m) - span(m, 40 * 256), actual);
+    if (actual <= time_at(m - 80) || actual > time_at(m)) fail("bench: head target of a pop trial misses its test");
+    for (int k = 0; k < 3; k++) send_unmodelled_target(c, 2 + k, time_at(m + 1000), actual);
+
+    // send P so that its third and last beat is taken at last_beat
+    do @(posedge mi_clk); while ($realtime < last_beat - 3.0 * MI_PERIOD_NS - 0.01);
+    if (mi_beats.size() != 0 || packet_requests.size() != 0) fail("bench: stream busy before a pop trial's timestamp");
+    send_unmodelled_target(c, 5, time_at(m + 2200), actual);
+
+    // mi_rst_n in the middle of cycle m - 27
+    wait_until(m - 27, "pop trial reset");
+    #(0.2ns);
+    pulse_resets(0, 1, 0);
+    if (magnitude(mi_packet_end_time - last_beat) > 0.01)
+      fail($sformatf("bench: pop trial timestamp ended at %0.2f ns, planned %0.2f ns", mi_packet_end_time, last_beat));
+
+    // dropped targets after A, after the three behind it, and after P's own time
+    wait_until(m + 600, "pop trial first read");
+    apb_read(a_channel_counts(c), data);
+    counts[0] = int'(data[15:0]) - base;
+    wait_until(m + 1800, "pop trial second read");
+    apb_read(a_channel_counts(c), data);
+    counts[1] = int'(data[15:0]) - base;
+    wait_until(m + 2900, "pop trial third read");
+    apb_read(a_channel_counts(c), data);
+    counts[2] = int'(data[15:0]) - base;
+    if (data[31:16] != 16'(cnt_input_errors[c])) fail($sformatf("pop trial: CHANNEL_COUNTS_%0d 0x%08h shows input errors", c, data));
+    if (counts[0] == 2 && counts[1] == 5 && counts[2] == 5) outcome = POP_REFUSED;
+    else if (counts[0] == 1 && counts[1] == 4 && counts[2] == 5) outcome = POP_JOINED;
+    else if (counts[0] == 1 && counts[1] == 4 && counts[2] == 4) outcome = POP_LOST;
+    else begin
+      fail($sformatf("pop trial on channel %0d: %0d, %0d and %0d targets dropped, which no pop gives", c, counts[0], counts[1], counts[2]));
+      outcome = POP_LOST;
+    end
+    cnt_dropped[c] = base + counts[2];
+    changed_channel_counts[c] = abs_cycle;
+    note($sformatf("resets: channel %0d, last beat %0.2f ns before the cycle of mi_rst_n, timestamp %s", c, -offset_ns, pop_name(outcome)));
+  endtask
+
+  // Step P's last beat by 0.8 ns against the cycle of the assertion, so that one trial
+  // pops P in exactly that cycle.
+  task automatic run_record_pop_trials();
+    int outcome;
+    int previous;
+    int joined;
+    real offset;
+    note("resets: mi_rst_n in the cycle in which a record is popped");
+    want_enable = 4'hF;
+    write_control(0);
+    wait_cycles(CONFIG_SETTLE + 100);
+    previous = POP_REFUSED;
+    joined = 0;
+    for (int j = 0; j < 17; j++) begin
+      record_pop_trial(-16.0 + 0.8 * real'(j), outcome, offset);
+      if (j == 0 && outcome != POP_REFUSED) fail("bench: the first pop trial does not pop the timestamp before the reset");
+      if (outcome < previous) fail($sformatf("pop trials: timestamp %s after one that was %s", pop_name(outcome), pop_name(previous)));
+      if (outcome == POP_JOINED) joined++;
+      previous = outcome;
+    end
+    if (previous != POP_LOST) fail("bench: the last pop trial does not lose the timestamp");
+    if (joined == 0) fail("no record popped in the cycle of an mi_rst_n assertion became a target");
+    want_enable = 0;
+    write_control(0);
+    wait_cycles(CONFIG_SETTLE + 100);
+    check_counters("after the pop trials");
+  endtask
+
   task automatic run_resets();
     longint p0;
     logic [31:0] data;
     int ticket;
     int old;
     int delay;
+    int phase;
     watchdog_cycles = 500000;
     start_up();
     note("resets: all three together at 40 ns from the start");
@@ -3373,18 +3590,19 @@ module fujara_sfn_tb;
     start_runs(5, abs_cycle + 1500, 1500);
     wait_cycles(3000);
 
-    // core_rst_n alone, a packet and IFFT samples in transfer
+    // core_rst_n alone, 1 ns after a rising edge of mi_clk, with a packet arriving in
+    // one beat a cycle and IFFT samples in transfer
     wait_mi_idle();
     wait_cycles(RECORD_SETTLE + 100);
-    send_packet(8'h10, 3, 3, 11, 40, PACKET_FRAME);
+    send_frame_start_unbroken(3, 3, 11, 40);
     for (int c = 0; c < channel_count; c++) add_job(c, 7, 1024, 2, -1);
     old = mi_beats_accepted;
     while (mi_beats_accepted < old + 2) @(posedge mi_clk);
-    @(posedge core_clk);
-    #(0.2ns);
+    @(posedge mi_clk);
+    #(1ns);
     // pps_in rises during the reset and stays high while the register copy is refreshed,
     // so the edge that the synchronizer sees after the release must be ignored.
-    note("resets: core_rst_n alone for 40 ns in mid-traffic, pps_in rising during the reset");
+    note("resets: core_rst_n alone for 40 ns in mid-packet and mid-traffic, pps_in rising during the reset");
     if (pps_pulses.size() != 0) fail("bench: PPS pulse scheduled across the core reset");
     assert_resets(1, 0, 0);
     #(15ns);
@@ -3400,6 +3618,7 @@ module fujara_sfn_tb;
     apb_expect(a_mode(0), 32'h0, "MODE_0 after core_rst_n");
     wait_mi_idle();
     wait_cycles(RECORD_SETTLE + 100);
+    if (mi_beats_accepted != old + 7) fail($sformatf("%0d beats of the packet cut by core_rst_n taken, expected 7", mi_beats_accepted - old));
     check_status("after core_rst_n");
     check_counters("after core_rst_n");
     request_load(300);
@@ -3417,6 +3636,7 @@ module fujara_sfn_tb;
     write_control(0);
     for (int c = 0; c < channel_count; c++) drop_jobs(c);
     wait_cycles(CONFIG_SETTLE + 100);
+    run_record_pop_trials();
     note("resets: presetn in each pclk cycle of a register transfer");
     for (int k = 0; k < 8; k++) begin
       apb_write(a_offset(3), 32'h1111_0000 + k);
@@ -3492,7 +3712,11 @@ module fujara_sfn_tb;
     send_frame_start(0, 1, 5);
     delay = $urandom_range(500, 6000);
     wait_cycles(delay);
-    #(0.1ns * $urandom_range(1, 9));
+    // Keep the assertion off the rising edge of core_clk, 0.5 ns after the falling one,
+    // where it could act at that edge or the next.
+    phase = $urandom_range(1, 8);
+    if (phase >= 5) phase++;
+    #(0.1ns * phase);
     note($sformatf("resets: all three together for 40 ns, %0d cycles into traffic", delay));
     for (int c = 0; c < channel_count; c++) drop_jobs(c);
     lenient_records = 1;
