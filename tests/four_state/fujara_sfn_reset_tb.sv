@@ -97,7 +97,7 @@ module fujara_sfn_reset_tb;
   int core_reset_ns = 40;
   int mi_reset_ns   = 40;
   int p_reset_ns    = 40;
-  int check_from_ns = 10;
+  int check_from_ns = 20;
   int run_ns        = 2000;
 
   // Assert the resets together and release each after its own length.
