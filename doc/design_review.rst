@@ -8,9 +8,11 @@ and corners. Rows R1 to R12 are the faults found in that check, and rows S1 to S
 found in a second check of the revised specification. Rows T1 to T9 are the faults that
 the first full layout pass (run route-2) showed in the clock, hold, lane and size plans,
 and in the deliverables' checks, rows T10 to T14 those of the later layouts and of the
-deliverables' own checks, and rows T15 to T19 those of the rebuild of release 1.0, each
-reworked in the specification's Clock tree, Floorplan and Verification sections. Every fix is part of the
-`Specification <specification.html>`__ and the `Interface <interface.html>`__.
+deliverables' own checks, rows T15 to T19 those of the rebuild of release 1.0, and rows
+T20 and T21 those of the resets and the outline after it, each reworked in the
+specification's Resets, Clock tree, Floorplan and Verification sections. Every fix is
+part of the `Specification <specification.html>`__ and the `Interface
+<interface.html>`__.
 
 A blocking fault fails a requirement. A redesign fault would have cost a redesign if
 found later. A minor fault has a local fix. Bench runs are selected with
@@ -354,3 +356,29 @@ it leaves out, is listed under Verification in the specification.
        window is bounded by the derate on the unshared output paths and by the clock
        path's corner drift (specification, lane window section).
      - release-1.0's sign-off paths at SS and FF. release-1.0.1: +1.4 ps output setup at FF, +2.6 ps output hold at SS.
+   * - T20
+     - A reset synchronizer's output fell between clock edges, and three of them went
+       through logic to registers that their reset does not clear: mi_rst_n asserted
+       inside the setup window of a record pop could queue a target made of two
+       records, and core_rst_n dropped mi_tready in the middle of an mi_clk cycle.
+       Registers cleared by a reset that fell in their setup window could also pass a
+       mix of old and cleared bits to registers of another reset.
+     - Blocking
+     - Every synchronizer output that the logic uses now falls after a rising edge of
+       its clock. Only the three ready gates are still preset by their interface's own
+       reset, and they gate their port alone.
+     - resets run: mi_tready changes only at mi_clk edges, but for its fall on
+       mi_rst_n; core_rst_n mid-packet; mi_rst_n in 17 trials around a record pop. Both
+       checks fail on the RTL before the mend (mi_tready fell at 71,051.970 ns between
+       edges; a record popped in the assertion's cycle was lost).
+   * - T21
+     - The flow derived the frozen outline from the synthesized area in every run, and
+       the floorplan check judged only the aspect and the utilization, so a 1% smaller
+       netlist would have moved the east macros and pins without a failure.
+     - Redesign
+     - CORE_WIDTH_UM holds the frozen width, and the floorplan check compares the core,
+       the die and the setting with the frozen outline. The round-up to whole sites has
+       a tolerance, since 532.224 / 0.054 rounds above 9,856 in floating point.
+     - ``make floorplan-fault``: passes on the floorplan, fails on a copy one site
+       narrower and on a changed setting. The first run with the width set came out one
+       site wide (532.278 um) and failed the new outline rules.

@@ -268,9 +268,10 @@ Reset sequencing
 The three resets, core_rst_n, mi_rst_n and presetn, may be asserted at any time and in
 any order, and each must stay asserted for at least 40 ns. The clocks must run while a
 reset is asserted, because every register behind a synchronizer clears synchronously.
-The resets are asserted asynchronously and released through synchronizers inside the
-block, and each domain leaves reset two of its own clock edges after the last raw reset
-that reaches it ends. The top therefore times only their release, as an input of the
+The block takes each reset asynchronously in a synchronizer and acts on each domain
+from the next rising edge of its clock. Only the ready of the reset's own interface
+(ifft_ready, mi_tready, apb_pready) falls at once. Each domain leaves reset two of its
+own clock edges after the last raw reset that reaches it ends. The top therefore times only their release, as an input of the
 reset's own clock with half its period as budget (0.5, 3.2 and 5 ns). During scan shift
 all three must be held inactive (high).
 

@@ -71,7 +71,8 @@ Ports
      - in
      - 8
      - mi_clk
-     - Byte enables, contiguous from bit 0, all ones except on the last beat
+     - Byte enables, contiguous from bit 0, all ones except on the last beat, and the
+       last beat may keep none
    * - mi_tlast
      - in
      - 1
@@ -266,13 +267,15 @@ readies of the cycle before, and a sample that is refused stays with the IFFT.
 
 ifft_ready[c] for a cycle is registered at the end of the cycle before, from the exact
 free space of the channel, counting the sample offered in that cycle and the one still
-on its way to the macros. ifft_ready[c] is low:
+on its way to the macros. A sample that a waiting writer discards, or that is an input
+error, is counted in the same way, so ready can be low for up to two cycles after it
+although the next position is free. ifft_ready[c] is low:
 
 * while the core is in reset, and afterwards until the register copy is valid,
 * while channel c is disabled,
 * in cycle m + 2 of every test of channel c, at slot_count 63, 23, 3 and 43 for
-  channels 0 to 3, because a sample taken then would reach the macros together with
-  the channel's four reads,
+  channels 0 to 3, whether or not cycle m is a test, because a sample taken then would
+  reach the macros together with the channel's four reads,
 * in cycle m + 4 of a test that flushes the channel's writer,
 * while a complete symbol waits for the reader to start it,
 * whenever the next position that channel c would write is not free (`Specification
@@ -293,10 +296,12 @@ Frame builder bus
 =================
 
 fb_out_data and fb_out_valid in cycle t + 2 equal fb_in_data and fb_in_valid in cycle
-t. Only the two valid flops are reset, synchronously. fb_out_valid is 0 from the first
-core_clk edge in a core reset up to and including cycle 1 after it, and beats
-presented during the reset are lost. The lanes and fwd_clk likewise go to 0 at the
-first rising and falling edge of core_clk in reset.
+t. Only the two valid flops are reset, synchronously. The core reset reaches them after
+the first rising edge of core_clk that follows the assertion of core_rst_n (the second,
+if that edge meets the synchronizer's first stage). fb_out_valid is 0 from the next
+rising edge up to and including cycle 1 after the reset ends, and beats presented
+during the reset are lost. The lanes and fwd_clk likewise go to 0 at the first rising
+and falling edge of core_clk once the core reset has reached them.
 
 
 T2-MI input
@@ -372,7 +377,9 @@ FIFO, and the core pops them in order as fast as it can take them (`Timestamps a
 targets`_).
 
 mi_tready is high except in two cases. It is low while mi_rst_n or core_rst_n is in
-reset, and it is low while a finished record waits for room in the FIFO. Beats are
+reset, and it is low while a finished record waits for room in the FIFO. It falls at
+once when mi_rst_n is asserted, and after the first rising edge of mi_clk that follows
+an assertion of core_rst_n, so it changes between edges of mi_clk only on mi_rst_n. Beats are
 never dropped by the block.
 
 
@@ -397,7 +404,8 @@ not counted and do not count as the first edge.
 count is the number of cycles from the last accepted snap cycle to this edge's snap
 cycle, saturating at 2^34 - 1. With CPS = CYCLES_PER_SECOND and W = PPS_WINDOW:
 
-* The first edge after a core reset or a relock is accepted unconditionally.
+* The first edge after a core reset is accepted unconditionally, and a relock edge
+  counts as that first edge.
 * Any other edge is accepted if ``|count - n*CPS| <= n*W`` for some n from 1 to 4, and
   the smallest such n is used. n counts the seconds since the last accepted edge and
   bridges up to three missing edges.
@@ -418,11 +426,15 @@ old increment, and T(snap+128) is the first value reached with the new one. With
 accepted edges the time base coasts on its last increment.
 
 The increment for a first edge is divided out in the background whenever
-CYCLES_PER_SECOND changes. It is ready about 66 core cycles after the new value reaches
-the core, or later while the increment of an accepted edge is still waiting to be
-applied. A first edge before then takes the value for the previous CYCLES_PER_SECOND.
-The windows follow a change of CYCLES_PER_SECOND or PPS_WINDOW within about 5 core
-cycles.
+CYCLES_PER_SECOND changes, and a first edge takes it 125 cycles after the cycle in
+which the edge is seen. Count from cycle t0, the first in which the core's copy shows a
+new CYCLES_PER_SECOND. A first edge seen from cycle t0 + 131 on takes the new value,
+also when an accepted edge's increment is waiting or restarts the division. If the
+division of an earlier change is still under way at t0, the bound is t0 + 196. A first
+edge seen from t0 - 59 up to the bound may take the old or the new value, and one seen
+earlier takes the old value. After a change of CYCLES_PER_SECOND or PPS_WINDOW, an edge
+seen up to cycle t0 + 3 is judged against the old windows and one seen from t0 + 7 on
+against the new ones. An edge seen in between may meet a window that is neither.
 
 CYCLES_PER_SECOND must exceed PPS_WINDOW by at least 128. No edge within 128 cycles of
 the last snap can then meet a window, so the increment switch at snap + 128 always
@@ -433,7 +445,8 @@ edge can still come within 128 cycles of the last snap. It does not cancel that 
 switch of the increment, and its own increment applies from its own snap + 128.
 
 The time becomes valid at an accepted edge other than a first edge, when a seconds load
-was done at an earlier accepted edge since the last reset or relock. In practice you
+was done at an earlier accepted edge since the last reset or relock, that edge
+included. In practice you
 request a load, and the time becomes valid at the accepted edge after the one that
 does the load. Reset and relock clear it. The valid state and the load's
 acknowledgment change with the snap, from cycle e + 2. STATUS[0] shows the valid state.
@@ -450,6 +463,10 @@ unit in 2^-64 s. Its reset value, 7/640 us, is one tenth of the elementary perio
 8 MHz channel. You set it to the subsecond unit that ETSI TS 102 773 gives for the
 bandwidth in use (section on the DVB-T2 timestamp).
 
+With the FIFO and the intake free, a record enters the FIFO at the first rising edge
+of mi_clk after the one that takes mi_tlast. The core pops it in the core_clk cycle that
+begins at the second rising edge of core_clk after that, 7.4 to 8.4 ns after the
+mi_tlast edge, and one core cycle later if the pointer's synchronizer resolves late.
 The core reads SUBSECOND_SCALE and the channel's enable when it pops the record, and
 multiplies for 30 cycles. It reads the enable and the queue again in the cycle, 31
 cycles after the pop, in which the target would join the queue. If channel c is
@@ -716,8 +733,13 @@ The APB side holds the registers. All RW registers and the three request bits cr
 core_clk as one word through a toggle handshake that restarts as soon as the previous
 transfer is acknowledged. The core's copy follows a write within 10 pclk cycles.
 The column above gives the point from which the core uses the new value once its copy
-has it. Status and counters cross back the same way, and reads return those copies,
-which lag the core by up to 10 pclk cycles. After a reset of core_rst_n or presetn the
+has it. Status and counters cross back the same way, and reads return those copies.
+The core's status changes within five core cycles of the event that it shows: a drop
+or an underrun at test m in cycle m + 5, a run start or stop decided at test m in
+m + 4, an input error taken at edge t in t + 3, and a PPS edge first sampled at edge e
+in e + 2. A drop or run end at a superframe's end evaluation shows in m + 19 and m + 18,
+two cycles after the evaluation is settled. A read returns a change of the core's
+status 31 to 73 ns after it (up to 33 core cycles and 4 pclk cycles). After a reset of core_rst_n or presetn the
 first copy to the core waits for the first status transfer from it (`Specification
 <specification.html#effect-of-each-reset-alone>`__).
 
@@ -733,7 +755,8 @@ Control and status fields
      - Field
    * - CONTROL
      - 3:0
-     - Channel enable, bit c for channel c
+     - Channel enable, bit c for channel c. A bit c >= NUM_CHANNELS is kept and read
+       back, and channel c stays idle.
    * - CONTROL
      - 8
      - Seconds load request
@@ -792,6 +815,9 @@ Time and pacing fields
      - Subsecond unit in 2^-64 s, reset round(2^64 x 7/640e6) = 201,761,263,306. The
        HI register holds bits [63:32]. The full 64 bits let a test second of a few
        thousand cycles keep exact units.
+   * - ECC_INJECT_MASK
+     - 6:0
+     - Mask XORed into the check bits of the next armed write
    * - TIME_SECONDS
      - 31:0
      - Time base seconds
@@ -1020,7 +1046,9 @@ Where requests meet
        either starts a new request or is ignored, and the order is free. Read the bit
        back to know.
    * - CONTROL request written while the request bits realign after a reset
-     - Kept, and issued with the first register copy to the core.
+     - Kept, and issued with the first register copy to the core, except a write taken
+       at the edge at which the bits realign, which is lost (`Specification
+       <specification.html#effect-of-each-reset-alone>`__).
    * - APB transfer whose setup phase falls in presetn
      - apb_pready is 0 while the reset lasts. After the release the transfer gets one
        wait state and then completes. A read returns the register's value after the
@@ -1049,8 +1077,12 @@ Where requests meet
        guard request stays pending until a run writes a prefix. A word overwritten
        before it is read gives no count.
    * - Reset asserted during a transfer
-     - The ready of that port falls at once, and no transfer is taken in that cycle or
-       later until the reset ends.
+     - The interface's own reset (core_rst_n for ifft_ready, mi_rst_n for mi_tready,
+       presetn for apb_pready) drops the ready at once, and no transfer is taken in
+       that cycle or later until the reset ends. core_rst_n drops mi_tready after the
+       next rising edge of mi_clk, and a beat taken at that edge is taken whole. A
+       record that the core pops at the first rising edge of core_clk after an
+       assertion of mi_rst_n is popped whole and becomes a target.
    * - Two resets at once
      - The effects add, because every synchronizer ANDs the raw resets it takes. The
        resets may be released in any order. Each domain leaves reset two of its own

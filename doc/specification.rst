@@ -144,7 +144,8 @@ is discarded, even when it carries ifft_superframe_start, and the writer goes ba
 waiting. What happens to the writer's superframe depends on where the error falls:
 
 * Inside the superframe, the superframe is flushed. If it is being emitted, the run
-  stops at the channel's next test cycle.
+  stops at the channel's first test cycle that comes two or more cycles after the edge
+  that took the sample.
 * At the boundary after symbol S-1, nothing is flushed. The completed superframe goes
   on being emitted.
 
@@ -173,8 +174,9 @@ tap positions 0 and 1 across the wrap, and nothing of the next symbol is free un
 head sample 1 has been read. While the channel is idle the writer fills symbol 0 of its
 superframe and then waits.
 
-If a run stops, the rule stays in force until the emission control has stopped the
-read, and then every position is free. ifft_ready[c] follows the rule cycle by cycle,
+If a run stops at test m, the rule stays in force until the emission control has
+stopped the read, and every position is then free for a sample presented from cycle
+m + 6 on. ifft_ready[c] follows the rule cycle by cycle,
 and the conditions that hold it low are listed in `Interface
 <interface.html#ifft-input>`__.
 
@@ -187,7 +189,8 @@ read back from the guard memory. Sample y(p) is interpolated at position p + mu 
 the taps x(p-1), x(p), x(p+1) and x(p+2), with positions taken modulo N. Interpolation
 at the prefix therefore uses the same neighbors as at the end of the useful part.
 
-The Farrow evaluates a Catmull-Rom cubic exactly, for I and Q alike. With the taps
+The Farrow evaluates a Catmull-Rom cubic, for I and Q alike, and the integer formula
+below defines its result bit for bit. With the taps
 xm1, x0, x1 and x2 as signed 16-bit values, and mu, mu2 and mu3 as unsigned 16-bit
 fractions of a sample::
 
@@ -251,6 +254,19 @@ the slot is idle otherwise. At most one sample goes out in a slot, and a channel
 has fallen behind catches up by using the slots that would otherwise be idle. Times,
 targets and due times are 96-bit values modulo 2^96 and are compared unsigned, and the
 seconds wrap modulo 2^32.
+
+STEP must be at least 107 ns, which covers bandwidths up to 8 MHz. A head that lies
+beyond D(K) + STEP/2 at the end of a superframe is tested again from IDLE 80 cycles
+later as a first test, and with 1.5 STEP below 160 ns its target can already have passed
+by then, so it is dropped.
+
+The time base must not reach the wrap of the seconds in service, so SECONDS_LOAD and the
+timestamps must keep it below 2^32 s (the seconds since 2000 reach 2^32 in 2136).
+Across the wrap the comparisons fail. A due time in the last test period before the
+wrap is not reached until the next wrap, so the run issues nothing until a disable. A
+window D(K) +- STEP/2 across the wrap holds no target, a target just past the wrap
+counts as passed, and due times that wrap before the time base are emitted in every
+slot.
 
 Because the comparison is made against the time base, the emitted rate follows the
 time base and not the core clock. A core clock that runs fast or slow against PPS only
@@ -318,8 +334,9 @@ word, the run stops, the writer is flushed and the channel returns to IDLE.
 
 When the last tail sample of a superframe is issued at test m, with D(K) the due time
 of the sample after it, the head target is evaluated once. The evaluation uses the head
-and offset taken for that test and is settled in cycle m + 17. STEP/2 is STEP shifted
-right by one bit.
+and offset taken for that test and is settled in cycle m + 17, and it judges the writer
+in that cycle. Symbol 0 completed by a sample taken at edge m + 16 therefore adjoins,
+and one completed at edge m + 17 does not. STEP/2 is STEP shifted right by one bit.
 
 * If there is no head, or the writer does not hold superframe h with symbol 0 complete
   and not yet read, the run ends.
@@ -333,6 +350,15 @@ right by one bit.
 The writer's superframe at that point is always another than the one just emitted,
 because that one has been read completely.
 
+A superframe with a larger FFT size adjoins only if its symbol 0 is complete in time.
+The release rule frees the positions at and above the running N_old only once the last
+head is complete, so N_new - N_old + G_old samples of the next symbol 0 must arrive
+while the last G_old tail samples go out. With a short guard that cannot happen. For
+1K with guard 1/128 followed by 2K, 1,032 samples would have to arrive in 875 cycles.
+The evaluation then ends the run, and the next superframe is dropped at its first test,
+or matched later if its symbol 0 is complete by then. A superframe with a smaller or
+equal FFT size always adjoins in this respect.
+
 Stops
 -----
 
@@ -341,7 +367,7 @@ A run can also stop before the end of its superframe:
 * A disable acts as soon as the core's copy shows it. The run stops, the queue is
   cleared without counting, and the writer is flushed and waits.
 * An input error inside the superframe being emitted stops the run at the channel's
-  next test cycle.
+  first test cycle that comes two or more cycles after the edge that took the sample.
 * An underrun stops it at the test that finds it.
 
 A stopped run issues no further sample. A sample already issued, at most one per
@@ -528,8 +554,7 @@ Clocks
 core_clk, mi_clk and pclk are asynchronous to one another. Setup uncertainty is 3% of
 each period and hold uncertainty 8 ps. fwd_clk comes from one falling-edge flop that
 is reset to 0 and toggles on every falling edge of core_clk, and each of its edges
-falls in the middle of a lane bit. A generated clock that the flow defines on the gate
-after that flop is named fwd_clk_div.
+falls in the middle of a lane bit.
 
 Every crossing between clocks follows one of the schemes below. Each is constrained
 with ``set_max_delay -ignore_clock_latency`` of at most one period of the destination
@@ -561,19 +586,28 @@ clock and ``set_false_path -hold``.
      - ``sfn_sync``, then an edge detector
    * - Resets
      - raw inputs to every domain
-     - ``sfn_reset_sync``, asserted asynchronously and released synchronously
+     - ``sfn_reset_sync``, taken asynchronously, asserted and released on edges of the
+       domain's clock
 
 
 Resets
 ======
 
-The three resets, core_rst_n, mi_rst_n and presetn, are active low and asserted
-asynchronously. Each is released through a two-stage ``sfn_reset_sync`` in every clock
-domain that it reaches, ten synchronizers in all. The synchronizers AND the raw resets
+The three resets, core_rst_n, mi_rst_n and presetn, are active low and may be asserted
+at any time. Each passes a two-stage ``sfn_reset_sync`` in every clock domain that it
+reaches. The first stage is cleared by the raw reset at once, and the second stage
+samples it, so the output falls after the first rising edge of the domain's clock that
+follows the assertion (after the second, if that edge meets the first stage's change)
+and rises on the second edge after the release. The synchronizers AND the raw resets
 as below, and every other flop that has a reset takes it synchronously from one of
-their outputs.
-core_rst_n has a second synchronizer in the core domain that only gates ifft_ready, so
-that the path to that port does not run through the core reset's buffer tree.
+their outputs. Because an output changes only after an edge of its own clock, every
+register behind it, and every register of another reset that its logic reaches, sees
+the reset from the same edge.
+
+Each ready port also has a synchronizer of its own, taking only its interface's reset,
+whose second stage is preset by the raw reset as well. Its output falls at once and
+gates that port alone. It also keeps the path to ifft_ready out of the core reset's
+buffer tree. There are thirteen synchronizers in all.
 
 .. list-table::
    :header-rows: 1
@@ -587,7 +621,7 @@ that the path to that port does not run through the core reset's buffer tree.
      - core_clk
      - core_rst_n
      - All core logic, the bus pipe's valid, the lanes and the divider
-   * - ready
+   * - ready (at once)
      - core_clk
      - core_rst_n
      - The gate of ifft_ready
@@ -603,6 +637,10 @@ that the path to that port does not run through the core reset's buffer tree.
      - mi_clk
      - mi_rst_n
      - Parser
+   * - mi_ready (at once)
+     - mi_clk
+     - mi_rst_n
+     - The gate of mi_tready
    * - mi_core
      - mi_clk
      - mi_rst_n, core_rst_n
@@ -615,6 +653,10 @@ that the path to that port does not run through the core reset's buffer tree.
      - pclk
      - presetn
      - APB registers and apb_pready
+   * - p_ready (at once)
+     - pclk
+     - presetn
+     - The gate of apb_pready
    * - p_core
      - pclk
      - presetn, core_rst_n
@@ -638,20 +680,29 @@ core_rst_n alone
    registers keep their values, and the status that APB reads returns to zero until
    the first status transfer. Pending CONTROL requests are cancelled, because the
    request bits are realigned to the core's acknowledge bits, which the reset cleared,
-   before the next copy is sent.
+   before the next copy is sent. The parser is not reset. mi_tready falls after the
+   first rising edge of mi_clk that follows the assertion, so a beat taken at that edge
+   is taken by the parser as well, and the packet goes on once the reset ends.
 
 mi_rst_n alone
    The parser and both sides of the FIFO are reset, and records not yet popped are
    lost, a record waiting for room in the FIFO included. Targets already queued in the
-   core are kept. The rest of a packet cut by the reset arrives as a packet of its own
-   and is counted once, as a length error unless its bytes happen to give a matching
-   length. The parser counters return to zero.
+   core are kept, and a timestamp that the core has popped, one still being multiplied
+   included, becomes a target as usual. The FIFO's read side shows its records up to
+   the first rising edge of core_clk after the assertion (the second, if that edge
+   meets the synchronizer's first stage), so a record popped at that edge is popped
+   whole and becomes a target, and none is shown after it. The rest of a packet cut by
+   the reset arrives as a packet of its own and is counted once, as a length error
+   unless its bytes happen to give a matching length. The parser counters return to
+   zero.
 
 presetn alone
    Every APB register returns to its reset value, which disables every channel. The
-   core's copy goes invalid at once, because core_p takes presetn, so in the core every
-   run stops, every queue is cleared and every writer waits. The copy of the reset
-   values follows as after any write. The request bits are realigned to the core's
+   core's copy goes invalid at the second rising edge of core_clk after the assertion
+   (the third, if the first meets the synchronizer's first stage), because core_p takes
+   presetn, so in the core every run stops, every queue is cleared and every writer
+   waits. A sample that ifft_ready takes up to that edge is not kept. The copy of the
+   reset values follows as after any write. The request bits are realigned to the core's
    acknowledge bits first, so the reset neither creates nor repeats a request. Counters
    kept in the core and in the parser are not cleared. APB reads them as zero until the
    first status transfers arrive, and as their kept values afterwards. You must program
@@ -659,12 +710,23 @@ presetn alone
    until you do.
 
 After a reset of core_rst_n or presetn, the register copy is sent to the core only
-after the first status transfer has come back from it. A request written in that
-interval is kept and issued with the copy.
+after the first status transfer has come back from it, and its validity returns with
+the third. STATUS[1] is therefore set at the eleventh rising edge of pclk after the
+later release, or up to four edges later when the synchronizers resolve late. The
+interval for requests begins when p_core reaches the request bits, at the second rising
+edge of pclk after core_rst_n is asserted (the third, if the first meets the
+synchronizer's first stage). A request written from the next edge on, while core_rst_n
+is still asserted included, is kept and issued with the copy. A request pending before
+the interval is cancelled. One written at the edge at which the request bits realign,
+the sixth rising edge of pclk after the later release when the synchronizers resolve
+at once, is lost.
 
 No port accepts a transfer while the logic behind it is in reset. ifft_ready is ANDed
-with the ready synchronizer's output, mi_tready with mi_core and apb_pready with p, so
-each ready falls as soon as its reset is asserted. The first access after a reset is
+with the ready synchronizer's output, mi_tready with mi_ready and apb_pready with
+p_ready, so each ready falls as soon as its interface's own reset is asserted.
+mi_tready is also ANDed with mi_core and apb_pready with p. A reset of another
+interface therefore acts on a ready only after a rising edge of the ready's clock, like
+any output of the block. The first access after a reset is
 handled. An APB transfer that starts in the first pclk cycle after p releases has zero
 wait states, and one that started during the reset completes with one wait state and
 correct data (`Interface <interface.html#registers>`__). The IFFT sees ready only once
@@ -675,9 +737,10 @@ Minimum length
 
 Every reset must stay asserted for at least 40 ns. The slowest clock that any of the
 three reaches is pclk (10 ns), through p, p_core or p_mi. A pulse of four pclk periods
-contains four rising edges of pclk at any phase. Two are needed to pass the
-synchronizer and one for the synchronous clear of the registers behind it, and the
-fourth covers the unknown phase of the assertion. The faster domains see more edges in
+contains four rising edges of pclk at any phase. One edge brings the assertion through
+the synchronizer, or two if the first meets its first stage's change, and one more
+clears the registers behind it. The fourth covers the unknown phase of the
+assertion. The faster domains see more edges in
 the same time. Releases need no order, and each domain leaves reset two of its own
 clock edges after the last raw reset that reaches it ends.
 
@@ -985,8 +1048,8 @@ plans 100,000 cells, and its size check allows the synthesized netlist 1.5 times
 Outline
 -------
 
-RTL freeze is declared at commit 0ab7dd6, whose RTL the layout is built from. The
-outline is frozen with it, from the synthesized area of that RTL:
+RTL freeze is declared at commit 0ab7dd6, and the outline is frozen with it, from the
+synthesized area of that RTL:
 
 * The core's height comes from the macros. Two rows of twelve upright macros
   (166.6 um each) and a middle channel of 9.1 um give 342.36 um on the placement grid.
@@ -1001,8 +1064,13 @@ The core is therefore 532.224 x 342.360 um, with an aspect of 1.555:1. The die a
 margin of 2.16 um on each side for the pins and is 536.544 x 346.680 um (1.548:1).
 route-1, with every tree and hold buffer placed, reached 52.3% on this outline, and
 route-2 reached 52.6% with 14,013.6 um2 of cells (1.23 times the 11,409.2 um2 above).
-flow/floorplan.py derives these figures in every run and writes them to
-reports/floorplan.txt.
+The width is set in the flow (CORE_WIDTH_UM in flow/settings.mk), so the outline does
+not follow the synthesized area. flow/floorplan.py prints the width that the area would
+give beside it and writes the outline to reports/floorplan.txt, and the floorplan check
+fails unless the core and the die equal the frozen figures to the database unit. The
+reset mend of commit 20971b7 changed the RTL after the freeze. That RTL synthesizes to
+11,390 um2 of cells, which would give a core of 532.095 um, and the outline stays as
+frozen.
 
 Deviation from the aspect ratio
 -------------------------------
@@ -1574,7 +1642,15 @@ about 350 cycles a second, so the other modes are simulated on the RTL only.
        cycles of a register transfer. mi_rst_n in each of 10 mi_clk cycles and
        core_rst_n in each of 40 core cycles of a FIFO transfer. pps_in is high across
        a core reset and is not taken as an edge while the register copy is invalid. In
-       every run ifft_ready stays low for 30 core cycles after core_rst_n is released.
+       every run ifft_ready stays low for 30 core cycles after core_rst_n is released,
+       and mi_tready changes only in the time step of a rising edge of mi_clk, but for
+       its fall on mi_rst_n. core_rst_n alone is asserted 1 ns after an mi_clk edge in
+       the middle of a packet sent one beat a cycle, which must arrive whole. mi_rst_n
+       is asserted in the middle of a core_clk cycle in 17 trials whose timestamp's
+       last beat steps by 0.8 ns against it. The queue's counts tell a record popped in
+       the assertion's cycle, which must join the queue as a target, from one popped
+       before and one lost in the FIFO. The FIFO's read valid is judged by that effect
+       at the ports, because the bench reads no internal signal.
      - A cycle-by-cycle sweep of the status crossings back to pclk.
    * - apb
      - Reset values, 20 unmapped addresses read and written, writes to read-only
@@ -1744,9 +1820,11 @@ Four-state reset simulation
 initial value, and simulates it in Icarus with the ASAP7 models of the synchronizer
 flops and the macros, from an unknown start state through 40 ns of all three resets.
 It fails if a control output (ifft_ready, mi_tready, apb_pready, apb_pslverr, the
-lanes, fwd_clk, fb_out_valid or scan_out) is unknown at any time from 10 ns on, if
+lanes, fwd_clk, fb_out_valid or scan_out) is unknown at any time from 20 ns on, if
 apb_prdata is unknown in a read or fb_out_data while valid, or if a macro sees an
-unknown address or write enable. With ``--netlist`` it simulates a gate-level netlist
+unknown address or write enable. 20 ns lies after the second rising edge of pclk (5 and
+15 ns), because a synchronizer takes the reset at its clock's first edge and the
+registers behind it clear at the second. With ``--netlist`` it simulates a gate-level netlist
 instead. It passes on the RTL in this repository and runs in continuous integration
 (``make four-state``).
 

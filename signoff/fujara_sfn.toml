@@ -56,7 +56,7 @@ reason = "bundle data held stable while its request toggle crosses, captured on 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "mi_rst_n", "presetn"]
-reason = "asynchronous resets, released through a reset synchronizer in every domain they reach"
+reason = "asynchronous resets, taken by the first stage of a reset synchronizer in every domain they reach; each output that the logic uses falls and rises after an edge of its own clock, and only the three ready synchronizers, which gate their own interface's ready port alone, are also preset by the raw reset"
 
 # The lane cluster's leaf is fed ahead of the mean so that fwd_clk reaches
 # its pin within 420 ps; the lanes are timed against fwd_clk at the pin
