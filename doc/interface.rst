@@ -461,7 +461,9 @@ A timestamp record for channel c gives the raw target {seconds, subseconds x
 SUBSECOND_SCALE mod 2^64} on the time base's scale. SUBSECOND_SCALE is the subsecond
 unit in 2^-64 s. Its reset value, 7/640 us, is one tenth of the elementary period of an
 8 MHz channel. You set it to the subsecond unit that ETSI TS 102 773 gives for the
-bandwidth in use (section on the DVB-T2 timestamp).
+bandwidth in use (section on the DVB-T2 timestamp). Bandwidths up to 8 MHz are
+supported, because STEP must be at least 107 ns (`Specification
+<specification.html#pacing-against-the-time-base>`__).
 
 With the FIFO and the intake free, a record enters the FIFO at the first rising edge
 of mi_clk after the one that takes mi_tlast. The core pops it in the core_clk cycle that
