@@ -28,7 +28,7 @@ CTS_INPUTS    = $(OUT)/3_scan.odb flow/cts.tcl flow/clock_tree.py flow/scan_stit
   flow/load.tcl flow/rc.tcl flow/report.tcl flow/flow.sdc $(FUNC_SDC)
 ROUTE_INPUTS  = $(OUT)/4_cts.odb flow/route.tcl flow/load.tcl flow/rc.tcl flow/report.tcl flow/flow.sdc $(FUNC_SDC)
 ECO_INPUTS    = $(OUT)/5_route.odb flow/eco.tcl flow/load.tcl flow/rc.tcl flow/report.tcl flow/flow.sdc $(FUNC_SDC)
-FINISH_INPUTS = $(OUT)/5_eco.odb flow/lane_trim.py flow/lane_trim.tcl scripts/corner_timing.tcl $(FUNC_SDC) \
+FINISH_INPUTS = $(OUT)/5_eco.odb flow/lane_trim.py flow/lane_trim.tcl scripts/corner_timing.tcl $(FUNC_SDC) $(SHIFT_SDC) \
   flow/finish.tcl flow/scan_stitch.py flow/load.tcl $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 $(OUT)/keys/scan.key: $(OUT)/3_place.odb FORCE
@@ -99,9 +99,9 @@ $(OUT)/5_eco.odb: $(OUT)/keys/eco.key
 
 # Lane trim, fill, database, DEF, netlist and GDS
 $(OUT)/6_final.gds: $(OUT)/keys/finish.key
-	@echo "finish: lane trim on fwd_clk's path, one corner a session"
+	@echo "finish: lane trim on fwd_clk's path and the lanes' cells, one corner and mode a session"
 	$(MEASURE) $(OUT)/logs/6_lane_trim.time python3 flow/lane_trim.py --db $(OUT)/5_eco.odb \
-	  --spef $(OUT)/objects/5_eco.spef --sdc $(FUNC_SDC) --platform-dir $(PLATFORM_DIR) \
+	  --spef $(OUT)/objects/5_eco.spef --sdc $(FUNC_SDC) --shift-sdc $(SHIFT_SDC) --platform-dir $(PLATFORM_DIR) \
 	  --out-db $(OUT)/objects/5_4_trim.odb --report $(OUT)/reports/6_lane_trim.txt \
 	  --work $(OUT)/objects/lane_trim --jobs $(LANE_TRIM_JOBS) > $(OUT)/logs/6_lane_trim.log 2>&1 \
 	  || { tail -5 $(OUT)/logs/6_lane_trim.log; exit 1; }

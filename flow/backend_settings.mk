@@ -44,5 +44,6 @@ export ECO_HOLD_MARGIN_PS   = 3
 export ECO_DELAY_CELL       = HB1xp67_ASAP7_75t_R
 
 # Finish
-export LANE_TRIM_JOBS       = 6
+export LANE_TRIM_JOBS       = 10
+export SHIFT_SDC            = constraints/fujara_sfn_shift.sdc
 export FILL_CELLS           = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

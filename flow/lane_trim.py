@@ -3,16 +3,19 @@
 #
 # The lanes are timed at their pins against fwd_clk on both edges, and the
 # window between output setup and output hold is about 11 ps wide over the
-# corners, the derates and uncertainties taken off. Where the routed layout
-# leaves a lane near one edge, this stage gives the cells of fwd_clk's path
-# (the divider, its inverter, the delay buffer and the output buffer) slower
-# threshold flavours of the same footprint, so that no wire changes. Each
-# candidate is timed as sign-off times it: one corner a session, with the
-# SDC's derates, on the layout's extracted parasitics. Each cell is timed
-# alone at each slower flavour; the combinations are predicted from those
-# effects, the best few are timed as they are, and the one with the highest
-# worst lane slack over SS, TT and FF is written, with a report of every
-# candidate. The layout stays as routed unless a candidate improves on it.
+# corners, the derates and uncertainties taken off. In the shift mode they are
+# plain core_clk outputs, whose hold the lane cluster's early leaf makes thin.
+# Where the routed layout leaves a lane near one edge, this stage gives the
+# cells of fwd_clk's path (the divider, its inverter, the delay buffer and the
+# output buffer), and the lanes' output buffers, inverters and registers as
+# three groups of three, slower threshold flavours of the same footprint, so
+# that no wire changes. Each candidate is timed as sign-off times it: one
+# corner and mode a session, with the SDC's derates, on the layout's extracted
+# parasitics. Each cell or group is timed alone at each slower flavour; the
+# combinations are predicted from those effects, the best few are timed as
+# they are, and the one with the highest worst lane slack over SS, TT and FF in
+# both modes is written, with a report of every candidate. The layout stays as
+# routed unless a candidate improves on it.
 import argparse
 import json
 import os
@@ -27,11 +30,13 @@ from pathlib import Path
 FLOW = Path(__file__).resolve().parent
 ROOT = FLOW.parent
 CORNERS = ("SS", "TT", "FF")
+MODES = ("func", "shift")
 FLAVOURS = ("SL", "L", "R")
 LANES = ("lane_data[0]", "lane_data[1]", "lane_frame")
 FLAVOUR = re.compile(r"^(.*_ASAP7_75t_)(SL|L|R)$")
 SLACK = re.compile(r"^lane_trim: slack (SS|TT|FF) (\S+) (setup|hold) (-?[0-9.]+)$")
 PATH = re.compile(r"^lane_trim: path (\S+) (\S+)$")
+LANE_PATH = re.compile(r"^lane_trim: lane (\S+) (\d+) (\S+) (\S+)$")
 
 
 def fail(message):
@@ -39,12 +44,14 @@ def fail(message):
     sys.exit(1)
 
 
-def session(label, corner, swaps, arguments):
-    """Time the lanes at one corner with the cells swapped; return the slacks and fwd_clk's path."""
-    work = arguments.work / label / corner
+def session(label, corner, mode, swaps, arguments):
+    """Time the lanes at one corner and mode with the cells swapped; return the slacks, fwd_clk's
+    path and the lanes' paths."""
+    work = arguments.work / label / f"{mode}_{corner}"
     work.mkdir(parents=True, exist_ok=True)
+    sdc = arguments.sdc if mode == "func" else arguments.shift_sdc
     environment = dict(os.environ, CORNER=corner, WORK_DIR=str(work), SCRIPTS_DIR=str(ROOT / "scripts"),
-                       DB=str(arguments.db), SPEF=str(arguments.spef), SDC=str(arguments.sdc),
+                       DB=str(arguments.db), SPEF=str(arguments.spef), SDC=str(sdc),
                        PLATFORM_DIR=str(arguments.platform_dir),
                        SWAPS=" ".join(f"{{{name}}} {master}" for name, master in sorted(swaps.items())))
     command = ["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", str(FLOW / "lane_trim.tcl")]
@@ -57,11 +64,12 @@ def session(label, corner, swaps, arguments):
         except subprocess.TimeoutExpired:
             os.killpg(process.pid, signal.SIGKILL)
             process.wait()
-            raise RuntimeError(f"{label} {corner}: timed out after {arguments.timeout} s, see {log_path}")
+            raise RuntimeError(f"{label} {mode} {corner}: timed out after {arguments.timeout} s, see {log_path}")
     if process.returncode != 0:
-        raise RuntimeError(f"{label} {corner}: openroad exited with {process.returncode}, see {log_path}")
+        raise RuntimeError(f"{label} {mode} {corner}: openroad exited with {process.returncode}, see {log_path}")
     slacks = {}
     path = []
+    lanes = {}
     for line in open(log_path, errors="replace"):
         line = line.rstrip("\n")
         match = SLACK.match(line)
@@ -70,31 +78,37 @@ def session(label, corner, swaps, arguments):
         match = PATH.match(line)
         if match:
             path.append((match.group(1), match.group(2)))
+        match = LANE_PATH.match(line)
+        if match:
+            lanes.setdefault(int(match.group(2)), {})[match.group(1)] = (match.group(3), match.group(4))
     expected = {(lane, check) for lane in LANES for check in ("setup", "hold")}
     if set(slacks) != expected:
-        raise RuntimeError(f"{label} {corner}: {len(expected - set(slacks))} lane slacks missing, see {log_path}")
+        raise RuntimeError(f"{label} {mode} {corner}: {len(expected - set(slacks))} lane slacks missing, "
+                           f"see {log_path}")
     if not path:
-        raise RuntimeError(f"{label} {corner}: fwd_clk's path was not traced, see {log_path}")
-    return slacks, path
+        raise RuntimeError(f"{label} {mode} {corner}: fwd_clk's path was not traced, see {log_path}")
+    if not lanes or any(set(cells) != set(LANES) for cells in lanes.values()):
+        raise RuntimeError(f"{label} {mode} {corner}: the lanes' paths were not traced, see {log_path}")
+    return slacks, path, lanes
 
 
 def evaluate(candidates, arguments):
     """Time every candidate at every corner, several sessions at a time."""
-    jobs = [(label, corner, swaps) for label, swaps in candidates for corner in CORNERS]
+    jobs = [(label, corner, mode, swaps) for label, swaps in candidates for mode in MODES for corner in CORNERS]
     results = {}
     errors = []
     lock = threading.Lock()
 
     def work(job):
-        label, corner, swaps = job
+        label, corner, mode, swaps = job
         try:
-            result = session(label, corner, swaps, arguments)
+            result = session(label, corner, mode, swaps, arguments)
         except RuntimeError as error:
             with lock:
                 errors.append(str(error))
             return
         with lock:
-            results[(label, corner)] = result
+            results[(label, mode, corner)] = result
 
     pending = list(jobs)
     running = []
@@ -109,21 +123,23 @@ def evaluate(candidates, arguments):
         fail("; ".join(errors))
     scored = []
     for label, swaps in candidates:
-        corners = {}
-        for corner in CORNERS:
-            slacks = results[(label, corner)][0]
-            corners[corner] = {"setup": min(slacks[(lane, "setup")] for lane in LANES),
-                               "hold": min(slacks[(lane, "hold")] for lane in LANES)}
-        worst = min(value for figures in corners.values() for value in figures.values())
-        scored.append({"label": label, "swaps": dict(swaps), "corners": corners, "worst": worst,
-                       "path": results[(label, CORNERS[0])][1]})
+        figures = {}
+        for mode in MODES:
+            for corner in CORNERS:
+                slacks = results[(label, mode, corner)][0]
+                for check in ("setup", "hold"):
+                    figures[f"{mode} {corner} {check}"] = min(slacks[(lane, check)] for lane in LANES)
+        scored.append({"label": label, "swaps": dict(swaps), "figures": figures, "worst": min(figures.values()),
+                       "path": results[(label, MODES[0], CORNERS[0])][1],
+                       "lanes": results[(label, MODES[0], CORNERS[0])][2]})
     return scored
 
 
 def describe(entry):
-    figures = ", ".join(f"{corner} setup {entry['corners'][corner]['setup']:+.2f} hold "
-                        f"{entry['corners'][corner]['hold']:+.2f}" for corner in CORNERS)
-    return f"{entry['label']}: worst {entry['worst']:+.2f} ps ({figures})"
+    figures = ", ".join(f"{corner} setup {entry['figures'][f'func {corner} setup']:+.2f} hold "
+                        f"{entry['figures'][f'func {corner} hold']:+.2f}" for corner in CORNERS)
+    shift = ", ".join(f"{corner} {entry['figures'][f'shift {corner} hold']:+.2f}" for corner in CORNERS)
+    return f"{entry['label']}: worst {entry['worst']:+.2f} ps (func {figures}; shift hold {shift})"
 
 
 def main():
@@ -131,6 +147,7 @@ def main():
     parser.add_argument("--db", type=Path, required=True, help="routed database")
     parser.add_argument("--spef", type=Path, required=True, help="its extracted parasitics")
     parser.add_argument("--sdc", type=Path, required=True, help="functional SDC")
+    parser.add_argument("--shift-sdc", type=Path, required=True, help="shift mode SDC")
     parser.add_argument("--platform-dir", type=Path, required=True)
     parser.add_argument("--out-db", type=Path, required=True, help="database to write with the chosen masters")
     parser.add_argument("--report", type=Path, required=True, help="report of every candidate")
@@ -139,28 +156,53 @@ def main():
     parser.add_argument("--verify", type=int, default=3, help="predicted combinations to time")
     parser.add_argument("--timeout", type=int, default=900, help="seconds per session")
     arguments = parser.parse_args()
-    for path in (arguments.db, arguments.spef, arguments.sdc):
+    for path in (arguments.db, arguments.spef, arguments.sdc, arguments.shift_sdc):
         if not path.is_file():
             fail(f"missing file {path}")
 
-    # Time the layout as routed, then each cell of fwd_clk's path alone at
-    # each slower flavour
+    # Time the layout as routed, then each cell of fwd_clk's path and each
+    # group of the lanes' cells alone at each slower flavour
     history = []
     base = evaluate([("as routed", {})], arguments)[0]
     history.append(base)
     print(f"lane_trim: {describe(base)}", flush=True)
     path = base["path"]
+    # An option is a cell of fwd_clk's path, or the three lanes' cells at one
+    # place on their paths, which keep one master so that the lanes stay alike
     options = {}
+    members = {}
     for name, master in path:
         match = FLAVOUR.match(master)
         if not match:
             fail(f"{name} ({master}) on fwd_clk's path has no threshold flavour in its name")
         prefix, flavour = match.groups()
-        options[name] = [prefix + slower for slower in FLAVOURS[FLAVOURS.index(flavour) + 1:]]
-    singles = [(f"{name} to {master}", {name: master}) for name in options for master in options[name]]
+        options[name] = [(prefix, slower) for slower in FLAVOURS[FLAVOURS.index(flavour) + 1:]]
+        members[name] = [name]
+    for position, cells in sorted(base["lanes"].items()):
+        masters = {master for _, master in cells.values()}
+        group = f"lane cells at {position}"
+        if len(masters) != 1:
+            print(f"lane_trim: {group} have the masters {', '.join(sorted(masters))}, left as they are", flush=True)
+            continue
+        match = FLAVOUR.match(masters.pop())
+        if not match:
+            continue
+        prefix, flavour = match.groups()
+        options[group] = [(prefix, slower) for slower in FLAVOURS[FLAVOURS.index(flavour) + 1:]]
+        members[group] = [cells[lane][0] for lane in LANES]
+        print(f"lane_trim: {group}: {', '.join(members[group])} ({prefix}{flavour})", flush=True)
+
+    def swaps_of(choice):
+        return {name: prefix + flavour for option, (prefix, flavour) in choice.items() for name in members[option]}
+
+    def label_of(choice):
+        return ", ".join(f"{option} to {prefix}{flavour}" for option, (prefix, flavour) in sorted(choice.items()))
+
+    singles = [({option: value}) for option in options for value in options[option]]
     if not singles:
-        fail("every cell of fwd_clk's path is already at its slowest flavour")
-    scored = evaluate(singles, arguments)
+        fail("every cell of fwd_clk's path and of the lanes is already at its slowest flavour")
+    singles = [(label_of(choice), swaps_of(choice), choice) for choice in singles]
+    scored = evaluate([(label, swaps) for label, swaps, _ in singles], arguments)
     history += scored
     for entry in scored:
         print(f"lane_trim: {describe(entry)}", flush=True)
@@ -168,26 +210,23 @@ def main():
     # The changes are small, so their effects add up nearly: predict every
     # combination from the single ones, and time the best few as they are
     effect = {}
-    for entry in scored:
-        (name, master), = entry["swaps"].items()
-        effect[(name, master)] = {(corner, check): entry["corners"][corner][check] - base["corners"][corner][check]
-                                  for corner in CORNERS for check in ("setup", "hold")}
+    for entry, (_, _, choice) in zip(scored, singles):
+        (option, value), = choice.items()
+        effect[(option, value)] = {key: entry["figures"][key] - base["figures"][key] for key in base["figures"]}
     combinations = [{}]
-    for name in options:
-        combinations = [dict(combination, **({name: master} if master else {}))
-                        for combination in combinations for master in [None] + options[name]]
+    for option in options:
+        combinations = [dict(combination, **({option: value} if value else {}))
+                        for combination in combinations for value in [None] + options[option]]
     predicted = []
     for combination in combinations[1:]:
-        figures = {key: base["corners"][key[0]][key[1]] + sum(effect[item][key] for item in combination.items())
-                   for key in effect[next(iter(effect))]}
-        predicted.append((min(figures.values()), combination))
-    predicted.sort(key=lambda item: -item[0])
-    top = [(", ".join(f"{name} to {master}" for name, master in sorted(combination.items())), combination)
-           for _, combination in predicted[:arguments.verify]
-           if not any(entry["swaps"] == combination for entry in history)]
-    for worst, combination in predicted[:arguments.verify]:
-        print(f"lane_trim: predicted worst {worst:+.2f} ps for "
-              f"{', '.join(f'{name} to {master}' for name, master in sorted(combination.items()))}", flush=True)
+        figures = {key: base["figures"][key] + sum(effect[item][key] for item in combination.items())
+                   for key in base["figures"]}
+        predicted.append((min(figures.values()), label_of(combination), combination))
+    predicted.sort(key=lambda item: (-item[0], item[1]))
+    top = [(label, swaps_of(combination)) for _, label, combination in predicted[:arguments.verify]
+           if not any(entry["swaps"] == swaps_of(combination) for entry in history)]
+    for worst, label, _ in predicted[:arguments.verify]:
+        print(f"lane_trim: predicted worst {worst:+.2f} ps for {label}", flush=True)
     if top:
         scored = evaluate(top, arguments)
         history += scored
@@ -201,16 +240,22 @@ def main():
     arguments.report.parent.mkdir(parents=True, exist_ok=True)
     with open(arguments.report, "w") as handle:
         handle.write("# Lane trim, written by flow/lane_trim.py: the worst lane output setup and hold slack\n"
-                     "# (ps) at each corner, one corner a session with the SDC's derates, for each candidate\n"
-                     "# set of threshold flavours on fwd_clk's path\n")
+                     "# (ps) at each corner in the functional mode and the hold in the shift mode, one corner\n"
+                     "# and mode a session with the SDC's derates, for each candidate set of threshold\n"
+                     "# flavours on fwd_clk's path and the lanes' cells\n")
         handle.write("path: " + ", ".join(f"{name} ({master})" for name, master in path) + "\n")
+        for position, cells in sorted(base["lanes"].items()):
+            handle.write(f"lane cells at {position}: " + ", ".join(f"{cells[lane][0]} ({cells[lane][1]})"
+                                                                  for lane in LANES) + "\n")
         for entry in history:
             handle.write(describe(entry) + "\n")
         handle.write("chosen: " + (", ".join(f"{name} to {master}" for name, master in sorted(best["swaps"].items()))
                                    or "no change") + "\n")
         handle.write(f"result: {describe(best)}\n")
     with open(arguments.report.with_suffix(".json"), "w") as handle:
-        json.dump({"path": path, "history": history, "chosen": best["swaps"]}, handle, indent=1)
+        json.dump({"path": path, "lanes": {str(key): value for key, value in base["lanes"].items()},
+                   "history": [{key: value for key, value in entry.items() if key != "lanes"} for entry in history],
+                   "chosen": best["swaps"]}, handle, indent=1)
 
     # Write the database with the chosen masters; the cells keep their place
     # and their wires, since each flavour has the same footprint and pins

@@ -1,10 +1,10 @@
 # Lane output timing of fujara_sfn at one corner, for flow/lane_trim.py
 #
 # Loads the routed layout with one corner's views, its extracted parasitics
-# and the functional SDC with its derates, as sign-off times it, after giving
+# and one mode's SDC with its derates, as sign-off times it, after giving
 # the cells named in SWAPS other masters of the same footprint. Prints the
-# cells of fwd_clk's path from its pin back to the divider, and each lane's
-# worst output setup and hold slack.
+# cells of fwd_clk's path and of each lane's path from the pin back to the
+# register, and each lane's worst output setup and hold slack.
 
 set corner $::env(CORNER)
 set work_dir $::env(WORK_DIR)
@@ -12,6 +12,48 @@ set script_name lane_trim
 set ::keep_derates 1
 set ::swaps $::env(SWAPS)
 source $::env(SCRIPTS_DIR)/corner_timing.tcl
+
+# Trace a pin's path back through single-input cells to its register
+proc trace_path {block port} {
+  set cells {}
+  set net [[$block findBTerm $port] getNet]
+  for {set depth 0} {$depth < 10} {incr depth} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq ""} {
+      error "lane_trim: net [$net getName] on $port's path has no driving cell"
+    }
+    set inst [$driver getInst]
+    lappend cells $inst
+    if {[[$inst getMaster] isSequential]} {
+      return $cells
+    }
+    set inputs {}
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        lappend inputs $term
+      }
+    }
+    if {[llength $inputs] != 1} {
+      error "lane_trim: [$inst getName] on $port's path has [llength $inputs] inputs"
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  error "lane_trim: no register within 10 cells of $port's pin"
+}
+
+# Each lane's path, for the lane groups of the trim
+foreach port {lane_data[0] lane_data[1] lane_frame} {
+  set position 0
+  foreach inst [trace_path $block $port] {
+    puts "lane_trim: lane $port $position [$inst getName] [[$inst getMaster] getName]"
+    incr position
+  }
+}
 
 # fwd_clk's path: from the pin's driver back through single-input cells to
 # the divider register
