@@ -50,9 +50,9 @@ if {[info exists ::sdc_corner]} {
   set corner SS
 }
 set clock_arrival [dict get {
-  SS {core_clk {281.4 329.7} mi_clk {156.8 185.5} pclk {166.9 193.3}}
-  TT {core_clk {224.7 267.7} mi_clk {123.5 144.1} pclk {131.1 152.7}}
-  FF {core_clk {199.9 232.7} mi_clk {105.4 123.2} pclk {113.1 131.0}}
+  SS {core_clk {273.3 322.2} mi_clk {159.1 186.4} pclk {169.1 197.4}}
+  TT {core_clk {218.9 259.3} mi_clk {125.8 145.0} pclk {133.4 154.5}}
+  FF {core_clk {192.4 226.9} mi_clk {107.1 124.4} pclk {114.7 132.2}}
 } $corner]
 lassign [dict get $clock_arrival core_clk] core_early core_late
 lassign [dict get $clock_arrival mi_clk] mi_early mi_late
