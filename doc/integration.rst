@@ -10,10 +10,10 @@ signal over it. The ports and their behavior are in `Interface <interface.html>`
 and the budgets behind the figures below in the `Specification
 <specification.html#budgets>`__.
 
-Measured figures come from run release-1.0.1, the first build of release 1.0.1 (``make
-signoff`` from a clean clone of commit e449c6e, doc/release-1.0.1.rst), and from the
-whole sign-off run with the release bars on its layout, unless a figure names another
-run. The hand-off views in ``handoff/`` are that run's.
+Measured figures come from run route-5 (``make finish`` from a clean clone, runs/route-5.rst)
+and from the whole sign-off run on its layout, unless a figure names another run. The
+hand-off views in ``handoff/`` are that run's. route-5 misses the block's core_clk skew
+target at SS and its models' lane check at SS (below).
 
 
 Hand-off views
@@ -148,12 +148,14 @@ its Liberty. The block's constraints take 3% of each period as setup uncertainty
 8 ps for hold, and the PLL's jitter must fit inside that share of core_clk's budget.
 All three input clocks run at 10 ns in shift mode.
 
-The table gives the clock arrivals of release-1.0.1's final layout (nominal delays, one corner
+The table gives the clock arrivals of route-5's final layout (nominal delays, one corner
 a session), each from the clock's own pin: core_clk's from ``make layout-targets``, and
 the register arrivals, early and late, that the hand-off SDC writes out for each clock
 (``make views``). The port budgets count from the registers' arrival, and the
-specification limits core_clk's insertion to 350 ps and its skew to 80 ps, which
-release-1.0.1 meets at every corner (skew 79.5 ps at SS, with 0.5 ps to spare).
+specification limits core_clk's insertion to 350 ps and its skew to 80 ps. route-5
+meets the insertion at every corner and the skew at TT and FF, and misses the skew at SS
+(100.7 ps), whose early end is the lane cluster. The cluster's only outputs are the
+lanes, timed against fwd_clk, and its paths inside the block pass the sign-off timing.
 
 .. list-table::
    :header-rows: 1
@@ -164,29 +166,29 @@ release-1.0.1 meets at every corner (skew 79.5 ps at SS, with 0.5 ps to spare).
      - TT
      - FF
    * - core_clk, latest arrival, the insertion
-     - 336.8
-     - 271.1
-     - 238.1
+     - 338.6
+     - 274.6
+     - 243.0
    * - core_clk skew over flops and macro clock pins
-     - 79.5
-     - 57.2
-     - 43.0
+     - 100.7
+     - 75.6
+     - 62.2
    * - core_clk, register arrivals in the hand-off SDC (early, late)
-     - 281.4, 329.7
-     - 224.7, 267.7
-     - 199.9, 232.7
+     - 273.3, 322.2
+     - 218.9, 259.3
+     - 192.4, 226.9
    * - fwd_clk at its pin, after the falling core_clk edge
-     - 377.7
-     - 297.5
-     - 258.6
+     - 372.9
+     - 289.7
+     - 248.7
    * - mi_clk, register arrivals in the hand-off SDC (early, late)
-     - 156.8, 185.5
-     - 123.5, 144.1
-     - 105.4, 123.2
+     - 159.1, 186.4
+     - 125.8, 145.0
+     - 107.1, 124.4
    * - pclk, register arrivals in the hand-off SDC (early, late)
-     - 166.9, 193.3
-     - 131.1, 152.7
-     - 113.1, 131.0
+     - 169.1, 197.4
+     - 133.4, 154.5
+     - 114.7, 132.2
 
 Define fwd_clk at the top as a generated clock on the block's fwd_clk pin, with
 core_clk's pin as its master, divided by two on the falling edges (``-edges {2 4 6}``).
@@ -209,7 +211,7 @@ view checks this on every run.
 
 Each side has 500 ps outside the block, counted from the mean clock arrival at the
 block's registers. Only the two valid flops are reset, synchronously by the core reset.
-fb_out_valid is 0 from the first core_clk edge in a core reset up to and including
+fb_out_valid is 0 from the second core_clk edge in a core reset up to and including
 cycle 1 after it, and beats presented during the reset are lost.
 
 
@@ -218,11 +220,13 @@ Lanes beyond the pins
 
 At the block's pins each lane's data edge leads the fwd_clk edge by 500 ps, within
 60 ps either way at SS and FF, and the lanes lie within 40 ps of each other. In
-release-1.0.1 the data reaches the pins 35.3 ps (SS) and 10.8 ps (FF) ahead of that point,
+route-5 the data reaches the pins 34.3 ps (SS) and 12.8 ps (FF) ahead of that point,
 and the lanes lie within 2.2 ps of each other (handoff/lane_skew.txt; route-2: 46.8 and
 24.3 ps). With the derates and the uncertainties of the block's constraints, the lanes
-keep +1.36 ps of output setup at FF and +2.56 ps of output hold at SS
-(reports/6_lane_trim.txt of the build; the sign-off run read +1.4 and +2.6). ``make lane-report`` gives these figures for the
+keep +1.35 ps of output setup at FF and +1.14 ps of output hold at SS
+(reports/6_lane_trim.txt of the build and the sign-off run alike). The hand-off models
+put the lanes up to 3.96 ps further ahead of fwd_clk at SS than the lane report does,
+so take the lanes' skew from the lane report rather than from the models. ``make lane-report`` gives these figures for the
 database that you receive.
 
 The top receives these figures and spends none of them. It must route lane_data[1:0],
@@ -248,7 +252,7 @@ sample is interpolated for the residual T(m) - target, so at the lane flops the
 waveform's sample 0 lies 19 cycles after the target on the time base. The bench
 measures 19 cycles in every run, and in every case of runs/latency.rst: each channel at
 every FFT size, guard fraction and the offsets 0x80000000, 0 and 0x7FFFFFFF, on the RTL
-and on release-1.0.1's final netlist.
+and on route-5's final netlist.
 
 The block's part of the emission delay is therefore fixed at about 21.5 ns. OFFSET_c
 moves the emission in steps of 2^-32 s (about 0.23 ns), and a site sets it to the wanted
@@ -334,7 +338,7 @@ carries state and must not be used outside shift mode.
 Power
 =====
 
-VDD and VSS are the block's M9 straps, which serve as its power pins. In release-1.0.1, as
+VDD and VSS are the block's M9 straps, which serve as its power pins. In route-5, as
 in route-2, there are 26 VDD and 27 VSS straps, 1.6 um wide and 10 um apart in turn, across the whole core
 height (y 2.151 to 344.529 um). Connect every one of them to the top's grid on M9.
 
@@ -342,12 +346,12 @@ The specification allows 3% of static IR drop on each rail from the bumps to any
 and the block and the top share it because their drops add (`Specification
 <specification.html#power-grid>`__). The block is designed for at most 1% from its M9
 pins to its cells and macros, which leaves 2% to the top from the bumps to the block's
-M9 pins. Release-1.0.1's sign-off measures 1.35% (9.4 mV) on VDD and 1.88% (13.2 mV) on
+M9 pins. Route-5's sign-off measures 1.20% (8.4 mV) on VDD and 1.84% (12.9 mV) on
 VSS, static with ideal supplies on the M9 pins, worst beside the north-west clock chain
-at (102.8, 339.4) um: the block takes more than its 1% share, and the top has 1.65% of
-the 3% left on VDD and 1.12% on VSS, not 2% (route-2: 1.006% and 0.874%).
+at (102.8, 339.4) um: the block takes more than its 1% share, and the top has 1.80% of
+the 3% left on VDD and 1.16% on VSS, not 2% (route-2: 1.006% and 0.874%).
 
-Those figures are at the sign-off power of 100.1 mW at TT over the workload run. In
+Those figures are at the sign-off power of 96.3 mW at TT over the workload run. In
 route-2 (89.5 mW) 67.7 mW of it was the memory Liberty's clock-pin power at every edge. With the memories
 at 3 mW for an access every cycle, scaled by their measured access rate, the block
 draws about 21.9 mW. Both rest on the memory's abstract model and are estimates.
@@ -365,8 +369,8 @@ Keep at least 20 ps of hold slack at every corner on each path that crosses the
 block's boundary. It covers the difference between the top's extraction of the boundary
 nets and the block's own. Inside the block the flow repairs hold to 5 ps over its
 constraints, 30 ps more at the memory inputs, and little is left beyond that:
-release-1.0.1's sign-off found +3.2 ps of hold at FF (into a scan input of u_delay) and
-+2.6 ps of lane output hold at SS. The block keeps no margin beyond that, so a flat run
+route-5's sign-off found +2.0 ps of hold at FF (u_emission's product into a queue entry)
+and +1.14 ps of lane output hold at SS. The block keeps no margin beyond that, so a flat run
 that reads its inner paths a few ps worse shows hold misses inside it. A flat run that extracts the
 block's nets again may read its inner paths a few ps apart from that, so judge them with
 the block's own parasitics. The block's budgets give every input and output a minimum
@@ -377,8 +381,8 @@ arrival on.
 
 Route-2's flat run showed hold misses inside the block (-18.9 ps at FF at the memory
 inputs, -12.5 ps of lane output hold at SS) and the removal of core_rst_n; the whole
-sign-off runs of route-3, route-4, release-1.0 and release-1.0.1 passed all three
-(release-1.0.1: removal +14.5 ps at FF).
+sign-off runs of route-3, route-4, release-1.0, release-1.0.1 and route-5 passed all
+three (route-5: removal +8.8 ps at FF).
 
 
 What the top must constrain

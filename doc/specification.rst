@@ -1321,8 +1321,11 @@ common arrival of the rest of the tree, so the cluster's leaf is fed ahead of it
 three launch flops and the divider are listed under [[timing.offset]] in the sign-off
 configuration as registers clocked apart for pin timing: the lanes are timed against
 fwd_clk at the pin and not against the mean arrival. The leaf aims 35 ps ahead of the
-common arrival and sits about 40 ps ahead of the latest registers at SS on the routed
-layout, which keeps every register within the skew limit of 80 ps.
+common arrival on placement estimates. On release-1.0.1's routed layout it sat 79.5 ps
+ahead of the latest registers at SS, within the skew limit of 80 ps. On route-5's it
+sits 100.7 ps ahead, because after detailed routing and extraction the leaf arrives
+37 ps earlier than the tree stage's estimate, and the limit is missed. fwd_clk then
+reaches its pin at 372.9 ps at SS, so a smaller aim would fit within 420 ps.
 
 Lane window
 -----------
@@ -1361,13 +1364,20 @@ With derates and uncertainties the window left over the corners is only about 11
 the routed tree moves the lanes in it by a few ps from run to run, because the leaf's
 falling edge (the divider's) and rising edge (the lanes') arrive apart by an amount that
 the tree's last stages set. The finish stage therefore trims x on the routed layout
-(flow/lane_trim.py): it gives the cells of fwd_clk's path slower threshold flavours of
-the same footprint, each candidate timed one corner a session with the derates as
-sign-off times it, and keeps the candidate with the highest worst lane slack over SS, TT
-and FF. A slower flavour delays fwd_clk about three times as much at SS as at FF. On
-route-4 it chose the inverter at L, the delay buffer at R and the output buffer at L,
-for a worst lane slack of +1.51 ps (output setup at FF) and +1.81 ps of output hold at SS.
-On release-1.0.1 it chose the same flavours, for +1.36 ps and +2.56 ps.
+(flow/lane_trim.py): it gives the cells of fwd_clk's path, and the lanes' output
+buffers, inverters and registers as three groups of three, slower threshold flavours of
+the same footprint. Each candidate is timed one corner and mode a session with the
+derates as sign-off times it, and the stage keeps the candidate with the highest worst
+lane slack over SS, TT and FF, the shift mode's lane hold included. In the shift mode the
+lanes are plain core_clk outputs with no hold budget, timed from the mean clock arrival,
+so the cluster's lead takes from their hold, and only slower lane cells give it back. A
+slower flavour delays fwd_clk about three times as much at SS as at FF. On route-4 and
+release-1.0.1 the stage chose the inverter at L, the delay buffer at R and the output
+buffer at L, for a worst lane slack of +1.51 and +1.36 ps (output setup at FF). On
+route-5, whose cluster leaf arrived about 19 ps earlier than release-1.0.1's, it chose
+fwd_clk's inverter and output buffer at R and the lanes' inverters and registers at L,
+for +1.14 ps of output hold at SS and +8.76, +3.95 and +4.62 ps of shift hold at SS, TT
+and FF (sign-off: +1.14 ps, and +1.35 ps of shift hold at FF).
 
 What bounds the window was read from release 1.0's sign-off paths, timed with the
 derates as sign-off times them. The table gives the unshared delays from the cluster's
