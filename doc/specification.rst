@@ -1505,6 +1505,10 @@ Budgets
    * - Aspect ratio
      - 1.6:1, frozen outline 1.555:1 (deviation)
      - ``scripts/check_floorplan.py``
+   * - Outline
+     - Frozen core 532.224 x 342.360 um and die 536.544 x 346.680 um, to the database
+       unit; die area 186,008 to 186,010 um2 and core area 182,211 to 182,214 um2
+     - ``scripts/check_floorplan.py``, sign-off goals
    * - Static IR drop
      - 3% per rail, of which 1% in the block
      - Sign-off

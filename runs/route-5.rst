@@ -192,9 +192,10 @@ scan flush (8 chains, 11,998 flops), four-state run of the final netlist, floorp
 parasitics), ``make floorplan-fault`` and the latency sweep on the final netlist (336
 cases, 672 matches, 19 cycles in every one; 2,264 s on 4 jobs beside the sign-off run)
 passed. Layout targets failed on core_clk skew at SS, the models' check failed, and
-``make model-fault`` failed with it. ``make model`` and the build record were not run for
-route-5, and the stages were not run through ``make signoff``: the views were written
-and committed first, then the sign-off command and the own checks were run on their own.
+``make model-fault`` failed with it. ``make model`` was not run for route-5, and the
+stages were not run through ``make signoff``: the views were written and committed
+first, then the sign-off command and the own checks were run on their own, and ``make
+build-record`` last, with the sign-off run's time file copied into the build's logs.
 
 Sign-off
 ========
@@ -216,3 +217,35 @@ slew 35.0 ps at TT, signal slew 294.5 ps, IR drop 1.20% on VDD and 1.84% on VSS,
 96.31 mW at TT over the workload (clock power 17.2 mW), 797,309 um of wire, 12,435 um2 of
 cells, and DRC clean in the 378 windows sampled. The sign-off's own clock skew figure,
 not judged, is 102.3 ps.
+
+Checksums
+=========
+
+``make build-record RUN=route-5 COMMIT=a811436`` gave these sha256 sums of the stage
+results and views (a GDS with its dates zeroed, a SPEF without its date line), for a
+later build to compare with::
+
+    a500283715d2bb8bc53d76d99896855d865f6e7b2060e964b17744132e9d2e3f  1_synth.v
+    f10fa4a6d5b17dc75b4d1b8a5f0f6156ecb69edefedf3359ae285c24b570976b  2_floorplan.odb
+    7a07f626e11cdf37d4a52d24c50b7c6e0479744f66d3bef2a2f94e2ec5190431  3_place.odb
+    92fd5696b113a816e11a68909b6beca79f5c726d0e209811039febbb3e0422b7  3_scan.odb
+    a17381548da0784c8c4e0dcd16ffa8ea5b8d710f3ae0e126b461bb9c9695ddad  objects/4_2_tree.odb
+    afd9a7b65d4413e6f2ad63475b926a8ac6986ca5fd978fa2729cd736a221ca50  4_cts.odb
+    f024c767b6fdba94b92790659af077610f20659b458e4aca0e3bc3872da22a0a  objects/5_1_global.odb
+    9a779f4b03972cc4b676b1d3decdaf06d3b04ed3bef3077754a648aa4568c375  5_route.odb
+    ae53131e269a50d12cca9856f3be65d7ae5dfd9495ff3ce58595dfdd66fd7aff  5_eco.odb
+    7fd1ab0757945e87e314483c12d181342950560021ef92bfeadb0208b9535200  objects/5_eco.spef
+    b96cf575d156dbf45fe45b2ebf8ed4ddf3d801dd3d5ddaaf25ee1edfe5825efb  6_final.odb
+    a536495a6b518ce4d9b90c66b0f8cea1627e4d82bd1e32bdc88b6f3fa6de7e4d  6_final.def
+    e9ce92421a2e156b1614079ac0e7f523941a180cdaeff4b4ee805bb037e7bffc  6_final.v
+    9b74fbd82afcfdb5f65a025c4d087ff778a7fde4e30d2667c51ff53d6378647f  6_final.gds
+    9b74fbd82afcfdb5f65a025c4d087ff778a7fde4e30d2667c51ff53d6378647f  handoff/fujara_sfn.gds
+    68839812c1dd7312a8ed83794e7980f4d64e67215b6b1b52ff6c1872c08e2967  handoff/fujara_sfn.lef
+    e9ce92421a2e156b1614079ac0e7f523941a180cdaeff4b4ee805bb037e7bffc  handoff/fujara_sfn.v
+    8dfed7c4d1938bb3c8e78e7eacaef56033275be789995013b8a998ecfdf59225  handoff/fujara_sfn.spef
+    8f23c59826fcbbf43ea70a7f5e8fffb97a32515e65f96b43b39162bedd233469  handoff/fujara_sfn_SS.lib
+    002c5f07b0d981479c66c4ed1797ed77eafd57212f2866544f50db3ffff88876  handoff/fujara_sfn_TT.lib
+    3d539285ef82274267d73d96da3d0ba0bfa4eb4a9a59bdea703eef00a663fc5b  handoff/fujara_sfn_FF.lib
+    a1b8b8dab31c69e6a09f1562ae51cfedd34393fe2a34d34e0a503f6d96822993  handoff/fujara_sfn_func.sdc
+    6e6fd2cf6268eb7578c38e62b1c64dca90f37f208adf5b73b7a2997f7d67d107  handoff/fujara_sfn_shift.sdc
+    ce88c038cfa0002ce31b26851fe530c720dc0b068ebeac583bbc2356cbb9a594  handoff/lane_skew.json

@@ -137,8 +137,9 @@ runs/route-2.rst).
   (no port shows it, because the next increment resets to the same value) and the
   parser status crossing's hold condition (visible only with mi_clk slower than half of
   pclk).
-- **Not run for route-5:** `make model` (Murphi), the build record, dynamic IR drop and
-  flat timing with a top level.
+- **Not run for route-5:** `make model` (Murphi), `make signoff` as one command (its
+  parts were run one by one, runs/route-5.rst), a second build to compare checksums
+  with, dynamic IR drop and flat timing with a top level.
 
 ## Layout of the repository
 
