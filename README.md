@@ -19,8 +19,8 @@ down with ImageMagick. The clock tree is drawn in runs/images/tree.png.*
 **Status: release 1.0 is signed off. The current RTL and flow are laid out as run
 route-5, which passes the whole sign-off (SIGNOFF PASS) but misses two of the project's own
 targets.** The RTL now asserts every reset synchronizer output that the logic uses on a
-clock edge, so no reset reaches a register or a port between edges, and only each ready
-port is still gated at once by its own interface's reset (commit 20971b7). The flow holds
+clock edge, so no reset reaches a register between edges, and only each ready port is
+gated at once, by its own interface's reset alone (commit 20971b7). The flow holds
 the outline frozen at commit 0ab7dd6 (core 532.224 x 342.360 um, die 536.544 x 346.680
 um) instead of deriving it from the synthesized area, and the floorplan check compares
 the core and die with it. route-5 is `make finish` from a clean clone with an empty build
