@@ -216,6 +216,17 @@ one corner a session, with extracted parasitics.
      - 0 (sign-off deck, 378 sampled windows)
      - 12,435 (sign-off)
      - `route-5 <route-5.rst>`__
+   * - cts-3
+     - route-5's placement and flow, LANE_CLOCK_ADVANCE_PS = 10 on make's command line
+     - ECO stage and lane trim; core_clk skew 74.5 ps at SS (route-5: 100.7); not signed
+       off, no views
+     - +22.4 (flow report after the ECO stage, slow)
+     - 0.0
+     - -3.3 (flow report, two corners in one session)
+     - 0
+     - 0 (router)
+     - n/a
+     - `cts-3 <cts-3.rst>`__
 
 The layout picture in runs/images/placed.png is generated: flow/place_report.tcl writes it
 for every placement, and it is scaled down for the README with

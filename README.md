@@ -89,8 +89,10 @@ runs/route-2.rst).
   extraction, while the latest flops arrive 9 ps later (runs/route-5.rst). fwd_clk reaches
   its pin at 372.9 ps at SS against 420, so a smaller aim (LANE_CLOCK_ADVANCE_PS) would
   fit. Only one buffer feeds the cluster alone, so no flavour swap on the routed database
-  can move it by the 21 ps needed. The layout has not been built again from the tree
-  stage.
+  can move it by the 21 ps needed. A trial on route-5's placement with
+  LANE_CLOCK_ADVANCE_PS = 10 on make's command line (run cts-3, through the ECO stage)
+  gave 74.5 ps at SS, 55.5 at TT and 48.2 at FF, with fwd_clk at 379.3 ps (runs/cts-3.rst).
+  It was not signed off, and the committed setting is still route-5's 35 ps.
 - **Hand-off models' lane check on route-5.** The model writer's own delay calculation
   puts fwd_clk 10.0 ps later than the lane report at SS and the lanes 6.5 ps later, so
   the skews differ by 3.96 ps against the check's 3 ps. The lane trim chose RVT cells on
