@@ -607,7 +607,7 @@ the reset from the same edge.
 Each ready port also has a synchronizer of its own, taking only its interface's reset,
 whose second stage is preset by the raw reset as well. Its output falls at once and
 gates that port alone. It also keeps the path to ifft_ready out of the core reset's
-buffer tree. There are thirteen synchronizers in all.
+buffer tree. There are twelve synchronizers in all.
 
 .. list-table::
    :header-rows: 1
