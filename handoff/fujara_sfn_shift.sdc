@@ -51,9 +51,9 @@ if {[info exists ::sdc_corner]} {
   set corner SS
 }
 set clock_arrival [dict get {
-  SS {core_clk {273.3 322.2} mi_clk {159.1 186.4} pclk {169.1 197.4}}
-  TT {core_clk {218.9 259.3} mi_clk {125.8 145.0} pclk {133.4 154.5}}
-  FF {core_clk {192.4 226.9} mi_clk {107.1 124.4} pclk {114.7 132.2}}
+  SS {core_clk {273.4 322.1} mi_clk {158.8 186.5} pclk {169.1 197.3}}
+  TT {core_clk {219.2 259.0} mi_clk {124.7 146.0} pclk {133.4 154.5}}
+  FF {core_clk {193.7 225.6} mi_clk {107.7 123.7} pclk {114.8 132.2}}
 } $corner]
 lassign [dict get $clock_arrival core_clk] core_early core_late
 lassign [dict get $clock_arrival mi_clk] mi_early mi_late
