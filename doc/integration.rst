@@ -10,10 +10,9 @@ signal over it. The ports and their behavior are in `Interface <interface.html>`
 and the budgets behind the figures below in the `Specification
 <specification.html#budgets>`__.
 
-Measured figures come from run route-5 (``make finish`` from a clean clone, runs/route-5.rst)
-and from the whole sign-off run on its layout, unless a figure names another run. The
-hand-off views in ``handoff/`` are that run's. route-5 misses the block's core_clk skew
-target at SS and its models' lane check at SS (below).
+Measured figures come from run route-6 (runs/route-6.rst) and from the whole sign-off
+run on its layout, unless a figure names another run. The hand-off views in ``handoff/``
+are that run's.
 
 
 Hand-off views
@@ -148,14 +147,13 @@ its Liberty. The block's constraints take 3% of each period as setup uncertainty
 8 ps for hold, and the PLL's jitter must fit inside that share of core_clk's budget.
 All three input clocks run at 10 ns in shift mode.
 
-The table gives the clock arrivals of route-5's final layout (nominal delays, one corner
+The table gives the clock arrivals of route-6's final layout (nominal delays, one corner
 a session), each from the clock's own pin: core_clk's from ``make layout-targets``, and
 the register arrivals, early and late, that the hand-off SDC writes out for each clock
 (``make views``). The port budgets count from the registers' arrival, and the
-specification limits core_clk's insertion to 350 ps and its skew to 80 ps. route-5
-meets the insertion at every corner and the skew at TT and FF, and misses the skew at SS
-(100.7 ps), whose early end is the lane cluster. The cluster's only outputs are the
-lanes, timed against fwd_clk, and its paths inside the block pass the sign-off timing.
+specification limits core_clk's insertion to 350 ps and its skew to 80 ps, and route-6
+meets both at every corner. The skew's early end is the lane cluster, whose only outputs
+are the lanes, timed against fwd_clk.
 
 .. list-table::
    :header-rows: 1
@@ -166,29 +164,29 @@ lanes, timed against fwd_clk, and its paths inside the block pass the sign-off t
      - TT
      - FF
    * - core_clk, latest arrival, the insertion
-     - 338.6
-     - 274.6
-     - 243.0
+     - 339.2
+     - 275.3
+     - 243.7
    * - core_clk skew over flops and macro clock pins
-     - 100.7
-     - 75.6
-     - 62.2
+     - 74.5
+     - 55.5
+     - 48.2
    * - core_clk, register arrivals in the hand-off SDC (early, late)
-     - 273.3, 322.2
-     - 218.9, 259.3
-     - 192.4, 226.9
+     - 273.4, 322.1
+     - 219.2, 259.0
+     - 193.7, 225.6
    * - fwd_clk at its pin, after the falling core_clk edge
-     - 372.9
-     - 289.7
-     - 248.7
+     - 384.9
+     - 301.9
+     - 261.3
    * - mi_clk, register arrivals in the hand-off SDC (early, late)
-     - 159.1, 186.4
-     - 125.8, 145.0
-     - 107.1, 124.4
+     - 158.8, 186.5
+     - 124.7, 146.0
+     - 107.7, 123.7
    * - pclk, register arrivals in the hand-off SDC (early, late)
-     - 169.1, 197.4
+     - 169.1, 197.3
      - 133.4, 154.5
-     - 114.7, 132.2
+     - 114.8, 132.2
 
 Define fwd_clk at the top as a generated clock on the block's fwd_clk pin, with
 core_clk's pin as its master, divided by two on the falling edges (``-edges {2 4 6}``).
@@ -220,13 +218,13 @@ Lanes beyond the pins
 
 At the block's pins each lane's data edge leads the fwd_clk edge by 500 ps, within
 60 ps either way at SS and FF, and the lanes lie within 40 ps of each other. In
-route-5 the data reaches the pins 34.3 ps (SS) and 12.8 ps (FF) ahead of that point,
-and the lanes lie within 2.2 ps of each other (handoff/lane_skew.txt; route-2: 46.8 and
+route-6 the data reaches the pins 35.0 ps (SS) and 12.4 ps (FF) ahead of that point,
+and the lanes lie within 2.7 ps of each other (handoff/lane_skew.txt; route-2: 46.8 and
 24.3 ps). With the derates and the uncertainties of the block's constraints, the lanes
-keep +1.35 ps of output setup at FF and +1.14 ps of output hold at SS
+keep +2.64 ps of output setup at FF and +2.99 ps of output hold at SS
 (reports/6_lane_trim.txt of the build and the sign-off run alike). The hand-off models
-put the lanes up to 3.96 ps further ahead of fwd_clk at SS than the lane report does,
-so take the lanes' skew from the lane report rather than from the models. ``make lane-report`` gives these figures for the
+give the lanes' skew to fwd_clk within 0.56 ps of the lane report at SS (without the
+board driver, as the models are written). ``make lane-report`` gives these figures for the
 database that you receive.
 
 The top receives these figures and spends none of them. It must route lane_data[1:0],
@@ -252,7 +250,7 @@ sample is interpolated for the residual T(m) - target, so at the lane flops the
 waveform's sample 0 lies 19 cycles after the target on the time base. The bench
 measures 19 cycles in every run, and in every case of runs/latency.rst: each channel at
 every FFT size, guard fraction and the offsets 0x80000000, 0 and 0x7FFFFFFF, on the RTL
-and on route-5's final netlist.
+and on route-6's final netlist.
 
 The block's part of the emission delay is therefore fixed at about 21.5 ns. OFFSET_c
 moves the emission in steps of 2^-32 s (about 0.23 ns), and a site sets it to the wanted
@@ -338,7 +336,7 @@ carries state and must not be used outside shift mode.
 Power
 =====
 
-VDD and VSS are the block's M9 straps, which serve as its power pins. In route-5, as
+VDD and VSS are the block's M9 straps, which serve as its power pins. In route-6, as
 in route-2, there are 26 VDD and 27 VSS straps, 1.6 um wide and 10 um apart in turn, across the whole core
 height (y 2.151 to 344.529 um). Connect every one of them to the top's grid on M9.
 
@@ -346,10 +344,10 @@ The specification allows 3% of static IR drop on each rail from the bumps to any
 and the block and the top share it because their drops add (`Specification
 <specification.html#power-grid>`__). The block is designed for at most 1% from its M9
 pins to its cells and macros, which leaves 2% to the top from the bumps to the block's
-M9 pins. Route-5's sign-off measures 1.20% (8.4 mV) on VDD and 1.84% (12.9 mV) on
+M9 pins. Route-6's sign-off measures 1.21% (8.4 mV) on VDD and 1.85% (12.9 mV) on
 VSS, static with ideal supplies on the M9 pins, worst beside the north-west clock chain
-at (102.8, 339.4) um: the block takes more than its 1% share, and the top has 1.80% of
-the 3% left on VDD and 1.16% on VSS, not 2% (route-2: 1.006% and 0.874%).
+at (102.8, 339.4) um: the block takes more than its 1% share, and the top has 1.79% of
+the 3% left on VDD and 1.15% on VSS, not 2% (route-2: 1.006% and 0.874%).
 
 Those figures are at the sign-off power of 96.3 mW at TT over the workload run. In
 route-2 (89.5 mW) 67.7 mW of it was the memory Liberty's clock-pin power at every edge. With the memories
@@ -369,8 +367,8 @@ Keep at least 20 ps of hold slack at every corner on each path that crosses the
 block's boundary. It covers the difference between the top's extraction of the boundary
 nets and the block's own. Inside the block the flow repairs hold to 5 ps over its
 constraints, 30 ps more at the memory inputs, and little is left beyond that:
-route-5's sign-off found +2.0 ps of hold at FF (u_emission's product into a queue entry)
-and +1.14 ps of lane output hold at SS. The block keeps no margin beyond that, so a flat run
+route-6's sign-off found +1.43 ps of hold at FF (u_emission's product into a queue entry)
+and +2.99 ps of lane output hold at SS. The block keeps no margin beyond that, so a flat run
 that reads its inner paths a few ps worse shows hold misses inside it. A flat run that extracts the
 block's nets again may read its inner paths a few ps apart from that, so judge them with
 the block's own parasitics. The block's budgets give every input and output a minimum
@@ -381,8 +379,8 @@ arrival on.
 
 Route-2's flat run showed hold misses inside the block (-18.9 ps at FF at the memory
 inputs, -12.5 ps of lane output hold at SS) and the removal of core_rst_n; the whole
-sign-off runs of route-3, route-4, release-1.0, release-1.0.1 and route-5 passed all
-three (route-5: removal +8.8 ps at FF).
+sign-off runs of route-3, route-4, release-1.0, release-1.0.1, route-5 and route-6 passed
+all three (route-6: removal +8.8 ps at FF).
 
 
 What the top must constrain

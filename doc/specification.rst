@@ -1236,7 +1236,7 @@ count was cut down to whole pads, which left several branches up to 20 ps early 
 their short ladder could not take up. One of them clocks the ready reset's synchronizer,
 whose first stage is a port register (core_rst_n), and on release 1.0's layout it came
 out 46.9 ps ahead of the mean arrival at SS against the port skew limit of 50 ps. A cell that turns back on its ladder stops there. The lane
-cluster's branch aims 35 ps ahead of the common arrival and never delays it. ``reports/4_cts.tree.txt`` of the build gives each gate-level cell's sinks and
+cluster's branch aims 10 ps ahead of the common arrival and never delays it. ``reports/4_cts.tree.txt`` of the build gives each gate-level cell's sinks and
 arrivals, and runs/route-4.tree.txt and runs/images/tree.png keep that table and the
 tree's picture for run route-4.
 
@@ -1320,12 +1320,13 @@ must arrive within about 290 ps to keep fwd_clk within 420 ps. That is earlier t
 common arrival of the rest of the tree, so the cluster's leaf is fed ahead of it. The
 three launch flops and the divider are listed under [[timing.offset]] in the sign-off
 configuration as registers clocked apart for pin timing: the lanes are timed against
-fwd_clk at the pin and not against the mean arrival. The leaf aims 35 ps ahead of the
-common arrival on placement estimates. On release-1.0.1's routed layout it sat 79.5 ps
-ahead of the latest registers at SS, within the skew limit of 80 ps. On route-5's it
-sits 100.7 ps ahead, because after detailed routing and extraction the leaf arrives
-37 ps earlier than the tree stage's estimate, and the limit is missed. fwd_clk then
-reaches its pin at 372.9 ps at SS, so a smaller aim would fit within 420 ps.
+fwd_clk at the pin and not against the mean arrival. The leaf aims 10 ps ahead of the
+common arrival on placement estimates (LANE_CLOCK_ADVANCE_PS). After detailed routing
+and extraction it arrives about 39 ps earlier than the tree stage's estimate, while the
+latest registers arrive a few ps later. On route-6's routed layout it sits 74.5 ps ahead
+of the latest registers at SS, within the skew limit of 80 ps, and fwd_clk reaches its
+pin at 384.9 ps at SS, within 420 ps. With an aim of 35 ps (route-5) it sat 100.7 ps
+ahead and missed the limit.
 
 Lane window
 -----------
@@ -1377,7 +1378,11 @@ buffer at L, for a worst lane slack of +1.51 and +1.36 ps (output setup at FF). 
 route-5, whose cluster leaf arrived about 19 ps earlier than release-1.0.1's, it chose
 fwd_clk's inverter and output buffer at R and the lanes' inverters and registers at L,
 for +1.14 ps of output hold at SS and +8.76, +3.95 and +4.62 ps of shift hold at SS, TT
-and FF (sign-off: +1.14 ps, and +1.35 ps of shift hold at FF).
+and FF (sign-off: +1.14 ps, and +1.35 ps of shift hold at FF). On route-6, with the leaf aimed 10 ps
+ahead instead of 35, the layout as routed already met every lane check (worst +0.78 ps,
+FF setup), and the stage chose only the delay buffer at R, for +2.64 ps of output setup
+at FF and +2.99 ps of output hold at SS (sign-off: the same, and +12.7 ps of shift hold
+at FF).
 
 What bounds the window was read from release 1.0's sign-off paths, timed with the
 derates as sign-off times them. The table gives the unshared delays from the cluster's
