@@ -232,7 +232,8 @@ one corner a session, with extracted parasitics.
        whose stage keys equal 75992c4's; views 04232c1, sign-off from 04232c1
      - GDS, views, own checks, whole sign-off run with ``--record`` (SIGNOFF PASS, 29
        groups); core_clk skew 74.5 ps at SS; models' lane check 0.56 ps; every own check
-       run passed
+       run passed; a second build from an empty folder at 04232c1 equal byte for byte from
+       the scan stage on (GDS, SPEF, models)
      - +22.4 (sign-off, SS; lane outputs +2.64 at FF)
      - 0.0
      - +1.43 (sign-off, FF; lane outputs +2.99 at SS)

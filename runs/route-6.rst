@@ -19,7 +19,17 @@ where a value was given. After 75992c4 set the value in flow/backend_settings.mk
 clone was brought to 75992c4, ``make finish`` rebuilt nothing (every key equal) and
 exited 0. ``make views RUN=route-6 COMMIT=75992c4`` then wrote the lane report and the
 views, committed in 04232c1, and the whole sign-off run with ``--record`` and the own
-checks were made from a clone of 04232c1. SECOND_BUILD
+checks were made from a clone of 04232c1.
+
+A second build, ``make finish`` and then ``make views`` from a clean clone of 04232c1
+with an empty build folder and an empty HOME (run route-6-second, 2 h 43 min from
+synthesis to the views, beside the sign-off run and CI for part of it), gave every stage
+result and view that ``make build-record`` lists equal byte for byte to route-6's,
+6_final.gds, the SPEF and the three models included, with two exceptions: the lane
+report's JSON, which names its run and commit, and 3_place.odb, in which one cell
+(_082985_, OA21x2) came out mirrored (MY against R0) at the same place. The scan
+stage's 3_scan.odb, which is built from it, was equal again, and so was every later
+result. The LEF, the models and the SDCs equal the committed ones.
 
 Stages
 ======
@@ -239,3 +249,12 @@ four are route-5's, whose stages route-6 shares::
     5c0edb40d1f744e160ae9fe871235e1fcc6e69b16fe852d597ade5d320c24b79  handoff/fujara_sfn_func.sdc
     0b89e40d4fbe39cc09b738cfc3bd479958e507934dfb1c1eb965ce6e0fe7bb98  handoff/fujara_sfn_shift.sdc
     e39ecf9bd95d72d810540826d7709282f59edd71886c4add5192028ff9cfe9eb  handoff/lane_skew.json
+
+The second build's sums differ only in these two lines::
+
+    efc8f17d7dfac636dfdeffb77a28a0fa0c9039bf40d2b643db45bc97a9c6f1e9  3_place.odb
+    b162177864d141b1195fb09039a456d907b883aa3ee6c9b69dac16750d82f535  handoff/lane_skew.json
+
+Its ``make build-record`` failed, as it must, because that build had no sign-off run
+(``build_record: FAIL, 1 files missing, first build/fujara_sfn/logs/signoff.time``); the
+sums were written before that verdict.

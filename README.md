@@ -27,7 +27,8 @@ die with it. The tree stage aims the lane cluster's leaf 10 ps ahead of the comm
 arrival (75992c4), which brings core_clk's skew to 74.5 ps at SS against 80. route-6's
 layout is the one that the flow of 75992c4 gives (every stage key equal), its views are
 committed in 04232c1, and the whole sign-off run with `--record` from a clone of 04232c1
-wrote runs/signoff.csv (runs/route-6.rst). Release 1.0.1 (RTL of 0ab7dd6) had its first
+wrote runs/signoff.csv (runs/route-6.rst). A second build from an empty folder at
+04232c1 gave the same GDS, netlist, parasitics and views. Release 1.0.1 (RTL of 0ab7dd6) had its first
 build (run release-1.0.1); its second build was not made, and its RTL is superseded by
 the reset mend. Every open item is listed below; signoff/pending has no row.
 
@@ -131,9 +132,13 @@ earlier layouts (runs/route-4.rst, runs/route-3.rst, runs/route-2.rst).
   (no port shows it, because the next increment resets to the same value) and the
   parser status crossing's hold condition (visible only with mi_clk slower than half of
   pclk).
+- **Placement repeats but for one cell's orientation.** A second build of route-6 from
+  an empty folder gave every stage result and view equal byte for byte from the scan
+  stage on, the GDS and the models included, but its 3_place.odb had one cell mirrored
+  (runs/route-6.rst). The cause in the placer was not looked for.
 - **Not run for route-6:** `make model` (Murphi), `make signoff` as one command (its
-  parts were run one by one, runs/route-6.rst), a second build to compare checksums
-  with, dynamic IR drop and flat timing with a top level.
+  parts were run one by one, runs/route-6.rst), dynamic IR drop and flat timing with a
+  top level.
 
 ## Layout of the repository
 
