@@ -134,10 +134,11 @@ after routing and extraction it arrives about 39 ps earlier, as in route-5. That
 the tree stage's estimate is not removed; the smaller aim leaves 5.5 ps of the limit at
 SS.
 
-The models' lane check passes with 0.56 ps at SS. The model writer's delays differ from
-the lane report's by the same amount on fwd_clk and on the lanes when fwd_clk's path
-keeps its low-VT cells; in route-5 the trim had put that path's inverter and output
-buffer at RVT, and the gap was 3.96 ps. Why the writer times RVT cells on that path
+The models' lane check passes with 0.56 ps at SS. At SS the model writer puts fwd_clk 5.9
+to 6.5 ps later than the lane report without the board driver, and the lanes 6.0 to 6.5
+ps later, so the skews agree; in route-5, whose trim had put fwd_clk's inverter and
+output buffer at RVT, the two offsets were 10.0 and 6.5 ps and the check failed with
+3.96 ps. Why the writer times RVT cells on that path
 differently was not found.
 
 Own checks
@@ -178,7 +179,8 @@ From the clone of 04232c1, beside the sign-off run, with ``RUN=route-6 COMMIT=75
        a report without the models' condition fails
      - 1 s
    * - ``make pin-order``
-     - written, handoff/pin_order.txt
+     - written, handoff/pin_order.txt (run in the clone at 75992c4, before the views
+       were committed)
      - a few s
    * - ``make latency``
      - PASS: 336 cases, 672 matches on the RTL and on the final netlist, 19 cycles in
