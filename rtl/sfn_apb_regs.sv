@@ -71,6 +71,7 @@ module sfn_apb_regs
   // Requests
   logic [2:0] request_toggle;
   logic [2:0] request_early;
+  logic [2:0] request_written;
   logic [2:0] ack_toggle;
   logic [2:0] pending;
   logic       aligned;
@@ -268,7 +269,9 @@ module sfn_apb_regs
   // Track the request bits of CONTROL. After a reset of either side the request
   // toggles are realigned to the core's acknowledge toggles before the first copy
   // is sent, so a reset never creates or repeats a request. A request written in
-  // that interval is kept in request_early and issued at the realignment.
+  // that interval is kept in request_early and issued at the realignment, which
+  // also takes the request bits of a write at its own edge.
+  assign request_written = (write_access && apb_paddr == ADDR_CONTROL) ? apb_pwdata[10:8] : 3'b000;
   assign ack_toggle = {status_copy.inject_guard_ack_toggle, status_copy.inject_delay_ack_toggle, status_copy.load_ack_toggle};
   assign pending    = aligned ? (request_toggle ^ ack_toggle) : request_early;
 
@@ -285,15 +288,14 @@ module sfn_apb_regs
       request_toggle <= '0;
       request_early  <= '0;
     end else if (!aligned) begin
-      if (write_access && apb_paddr == ADDR_CONTROL) begin
-        request_early <= request_early | apb_pwdata[10:8];
-      end
       if (status_copy_valid) begin
-        request_toggle <= ack_toggle ^ request_early;
+        request_toggle <= ack_toggle ^ (request_early | request_written);
         request_early  <= '0;
+      end else begin
+        request_early <= request_early | request_written;
       end
-    end else if (write_access && apb_paddr == ADDR_CONTROL) begin
-      request_toggle <= request_toggle ^ (apb_pwdata[10:8] & ~pending);
+    end else begin
+      request_toggle <= request_toggle ^ (request_written & ~pending);
     end
   end
 
