@@ -209,8 +209,8 @@ view checks this on every run.
 
 Each side has 500 ps outside the block, counted from the mean clock arrival at the
 block's registers. Only the two valid flops are reset, synchronously by the core reset.
-fb_out_valid is 0 from the second core_clk edge in a core reset up to and including
-cycle 1 after it, and beats presented during the reset are lost.
+The edges at which fb_out_valid is 0 in a core reset are given in `Interface
+<interface.html#frame-builder-bus>`__, and beats presented during the reset are lost.
 
 
 Lanes beyond the pins

@@ -787,8 +787,8 @@ of the finish stage fails if a chain leaves its clock, or ends on a synchronizer
 stage or on a flop that the resets do not clear.
 
 Each chain stays on one clock and on rising edges, so no lockup latch is needed. The
-falling-edge divider flop and the 20 flops of the ten reset synchronizers stay out of
-the chains, and no chain ends on the first stage of a synchronizer. Clock gates are
+falling-edge divider flop and the 24 flops of the twelve reset synchronizers stay out
+of the chains, and no chain ends on the first stage of a synchronizer. Clock gates are
 ICGx1 with SE tied to scan_en, which lets every gated register shift. ASAP7's scan flop
 has only an inverted output. A chain may therefore invert, and the scan flush test
 accounts for it.
