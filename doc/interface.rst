@@ -1048,8 +1048,8 @@ Where requests meet
        either starts a new request or is ignored, and the order is free. Read the bit
        back to know.
    * - CONTROL request written while the request bits realign after a reset
-     - Kept, and issued with the first register copy to the core, except a write taken
-       at the edge at which the bits realign, which is lost (`Specification
+     - Kept, and issued with the first register copy to the core, a write taken at the
+       edge at which the bits realign included (`Specification
        <specification.html#effect-of-each-reset-alone>`__).
    * - APB transfer whose setup phase falls in presetn
      - apb_pready is 0 while the reset lasts. After the release the transfer gets one

@@ -715,11 +715,11 @@ the third. STATUS[1] is therefore set at the eleventh rising edge of pclk after 
 later release, or up to four edges later when the synchronizers resolve late. The
 interval for requests begins when p_core reaches the request bits, at the second rising
 edge of pclk after core_rst_n is asserted (the third, if the first meets the
-synchronizer's first stage). A request written from the next edge on, while core_rst_n
-is still asserted included, is kept and issued with the copy. A request pending before
-the interval is cancelled. One written at the edge at which the request bits realign,
+synchronizer's first stage), and ends at the edge at which the request bits realign,
 the sixth rising edge of pclk after the later release when the synchronizers resolve
-at once, is lost.
+at once. Every request written in the interval from the next edge on is kept and issued
+with the copy, one written while core_rst_n is still asserted or at the realignment
+edge included. A request pending before the interval is cancelled.
 
 No port accepts a transfer while the logic behind it is in reset. ifft_ready is ANDed
 with the ready synchronizer's output, mi_tready with mi_ready and apb_pready with

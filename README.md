@@ -16,8 +16,10 @@ fakeram7_2048x39 macros.
 the central strip, fill hidden. The picture is written by the finish stage and scaled
 down with ImageMagick. The clock tree is drawn in runs/images/tree.png.*
 
-**Status: release 1.0 is signed off. The current RTL and flow are laid out as run
-route-6, which passes the whole sign-off (SIGNOFF PASS) and every own check that was
+**Status: release 1.0 is signed off. The RTL at commit 89421a2 keeps a CONTROL request
+written at the pclk edge at which the request bits realign after a reset. That RTL is
+not laid out yet. The layout described below, run route-6, is of the RTL before it
+(04232c1) and passes the whole sign-off (SIGNOFF PASS) and every own check that was
 run.** The RTL asserts every reset synchronizer output that the logic uses on a clock
 edge, so no reset reaches a register between edges, and only each ready port is gated at
 once, by its own interface's reset alone (commit 20971b7). The flow holds the outline
@@ -99,10 +101,9 @@ earlier layouts (runs/route-4.rst, runs/route-3.rst, runs/route-2.rst).
 - **Flow report against sign-off on hold.** The ECO stage's report, with both corners in
   one session, ended at -3.3 ps of hold in route-6 (route-5: -3.2 ps on three endpoints);
   the sign-off, one corner a session, reads +1.43 ps at FF.
-- **A CONTROL request written at the realignment edge is lost.** After a reset of
-  core_rst_n, a request written at the pclk edge at which the request bits realign (the
-  sixth after the later release) is dropped, because the realignment overrides the write.
-  The specification states it. No bench run writes at that edge, and the RTL is unchanged.
+- **CONTROL request mend not laid out.** The RTL of 89421a2 takes a request written at
+  the realignment edge into the realignment, so every request written while the bits
+  realign is kept. route-6's layout and sign-off are of the RTL before that commit.
 - **Reset assertion through one flop.** An edge-asserted synchronizer's second stage
   samples the first stage's asynchronous change, so a metastable second stage has one
   clock cycle less the reset tree's delay to settle before the registers take it.
