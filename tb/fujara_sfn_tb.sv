@@ -759,6 +759,11 @@ module fujara_sfn_tb;
       cfg_valid = 0;
       cfg_valid_deadline = -1;
       clear_model_after_core_reset();
+
+      // Cancel pending requests
+      apb_load_toggle = 0;
+      apb_inject_delay_toggle = 0;
+      apb_inject_guard_toggle = 0;
     end
     if (mi) begin
       mi_reset_time = $realtime;
@@ -793,6 +798,11 @@ module fujara_sfn_tb;
         end
       end
       shadow_reset();
+
+      // Realign requests to the core's acknowledgments
+      apb_load_toggle = core_load_ack;
+      apb_inject_delay_toggle = core_inject_delay_ack;
+      apb_inject_guard_toggle = core_inject_guard_ack;
     end
   endtask
 
@@ -3528,6 +3538,154 @@ module fujara_sfn_tb;
     check_counters("after the pop trials");
   endtask
 
+  // ---------------------------------------------------------------------------------
+  // CONTROL requests written while the request bits realign
+
+  // STATUS[1] is set at the eleventh to fifteenth rising edge of pclk after the release,
+  // and writes are aimed up to three edges beyond that.
+  localparam int COPY_FIRST_EDGE = 11;
+  localparam int COPY_LAST_EDGE = 15;
+  localparam int REALIGN_LAST_EDGE = 18;
+  localparam longint REQUEST_CPS = 2000;
+
+  // p leaves reset at the second edge after presetn is released, so a transfer that
+  // starts in the next cycle is the first without a wait state and ends at the fourth.
+  localparam int PRESETN_FIRST_EDGE = 4;
+
+  real reset_release_time = 0.0;
+
+  // rising edge of pclk at or just before now, counted from 1 after the release
+  function automatic int edge_since_release();
+    return $rtoi(($realtime - reset_release_time + 5.0) / 10.0);
+  endfunction
+
+  // One APB transfer on the pins, for runs that place it on a given edge. The setup
+  // phase starts at the next falling edge of pclk. pready and the response change only
+  // at rising edges, so they are sampled half a cycle before each one.
+  task automatic apb_direct(bit write, logic [11:0] addr, logic [31:0] data,
+                            output logic [31:0] rdata, output bit slverr, output int waits);
+    @(negedge pclk);
+    apb_paddr = addr;
+    apb_pwrite = write;
+    apb_pwdata = data;
+    apb_psel = 1;
+    apb_penable = 0;
+    @(negedge pclk);
+    apb_penable = 1;
+
+    // Wait for pready
+    waits = 0;
+    while (!apb_pready && waits < 8) begin
+      @(negedge pclk);
+      waits++;
+    end
+    rdata = apb_prdata;
+    slverr = apb_pslverr;
+    @(posedge pclk);
+    if (write && !slverr) shadow_write(addr, data);
+
+    // End the transfer
+    #(1ns);
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_accesses++;
+  endtask
+
+  task automatic request_realign_trial(bit core, int edge_number, logic [31:0] seconds);
+    string what;
+    logic [31:0] data;
+    bit slverr;
+    int waits;
+    int reads;
+    int read_edge;
+    longint rise;
+    longint seconds_elapsed;
+    if (core) what = $sformatf("core_rst_n alone, request written at edge %0d", edge_number);
+    else what = $sformatf("presetn alone, request written at edge %0d", edge_number);
+    note($sformatf("requests: %s", what));
+
+    // Pulse the reset for 40 ns and end the write at the given edge after the release
+    @(negedge pclk);
+    assert_resets(core, 0, !core);
+    fork
+      begin
+        repeat (4) @(negedge pclk);
+        release_resets(core, 0, !core);
+        reset_release_time = $realtime;
+      end
+      begin
+        repeat (edge_number + 1) @(negedge pclk);
+        apb_direct(1, A_CONTROL, 32'h100, data, slverr, waits);
+      end
+    join
+    if (waits != 0) fail($sformatf("%s: %0d wait states, write ended at edge %0d", what, waits, edge_since_release()));
+    if (slverr) fail($sformatf("%s: write of CONTROL returned pslverr", what));
+
+    // Poll STATUS until the register copy is valid
+    reads = 0;
+    do begin
+      apb_direct(0, A_STATUS, 0, data, slverr, waits);
+      read_edge = edge_since_release();
+      reads++;
+      if (data[1] && read_edge <= COPY_FIRST_EDGE + 1) fail($sformatf("%s: STATUS[1] set in a read ending at edge %0d", what, read_edge));
+      if (!data[1] && read_edge >= COPY_LAST_EDGE + 2) fail($sformatf("%s: STATUS[1] clear in a read ending at edge %0d", what, read_edge));
+    end while (!data[1] && reads < 20);
+    note($sformatf("requests: STATUS[1] first read as set at edge %0d", read_edge));
+
+    // Read the request back as pending
+    apb_expect(A_CONTROL, 32'h100, $sformatf("%s, once STATUS[1] is set", what));
+
+    // Program the time base again after presetn
+    if (!core) begin
+      apb_write(A_CPS, 32'(REQUEST_CPS));
+      apb_write(A_PPS_WINDOW, 32'd2);
+    end
+    apb_write(A_SECONDS_LOAD, seconds);
+    wait_cycles(CONFIG_SETTLE + 10);
+
+    // Place the PPS edge on a whole second of the time base, unless it is a first edge
+    while (cycle0 < 0) wait_cycles(10);
+    rise = abs_cycle + 10;
+    if (tb_known) begin
+      seconds_elapsed = (rise + 2 - tb_snap + REQUEST_CPS - 1) / REQUEST_CPS;
+      if (seconds_elapsed > 4) fail($sformatf("bench: %s: PPS edge %0d seconds after the last one", what, seconds_elapsed));
+      rise = tb_snap + seconds_elapsed * REQUEST_CPS - 2;
+    end
+    pps_pulse(rise - cycle0, 100);
+    wait_until(rise + 2 + CONFIG_SETTLE, "load check");
+
+    // Check the load
+    apb_expect(A_TIME_SECONDS, seconds, $sformatf("%s, after the PPS edge", what));
+    apb_expect(A_CONTROL, 32'h0, $sformatf("%s, after the PPS edge", what));
+    apb_expect(A_STATUS, core ? 32'h2 : 32'h3, $sformatf("%s, after the PPS edge", what));
+    if (!core) return;
+
+    // Send the next second's edge, at which the time becomes valid
+    pps_pulse(rise + REQUEST_CPS - cycle0, 100);
+    wait_until(rise + 2 + REQUEST_CPS + CONFIG_SETTLE, "valid check");
+    apb_expect(A_STATUS, 32'h3, $sformatf("%s, after the next PPS edge", what));
+    apb_expect(A_TIME_SECONDS, seconds + 1, $sformatf("%s, after the next PPS edge", what));
+  endtask
+
+  task automatic run_request_realign();
+    note("requests: CONTROL load request at each pclk edge while the request bits realign");
+
+    // Quiet the block and shorten the second
+    want_enable = 0;
+    write_control(0);
+    for (int c = 0; c < channel_count; c++) drop_jobs(c);
+    wait_mi_idle();
+    apb_write(A_CPS, 32'(REQUEST_CPS));
+    apb_write(A_PPS_WINDOW, 32'd2);
+    wait_cycles(CONFIG_SETTLE + 100);
+
+    // Write at each edge after core_rst_n, then after presetn. The loaded seconds step
+    // by 10, so that no trial loads what the time base would reach without a load.
+    for (int k = 1; k <= REALIGN_LAST_EDGE; k++) request_realign_trial(1, k, 32'(1000 + 10 * k));
+    for (int k = PRESETN_FIRST_EDGE; k <= REALIGN_LAST_EDGE; k++) request_realign_trial(0, k, 32'(2000 + 10 * k));
+    check_counters("after the request trials");
+  endtask
+
   task automatic run_resets();
     longint p0;
     logic [31:0] data;
@@ -3738,6 +3896,9 @@ module fujara_sfn_tb;
     start_runs(11, abs_cycle + 1500, 1500);
     wait_cycles(2000);
     check_counters("end of resets");
+
+    // requests written while the request bits realign
+    run_request_realign();
   endtask
 
   // ---------------------------------------------------------------------------------
