@@ -653,7 +653,7 @@ for round_index in range(rounds + 1):
                 f"branches up to {max(reach) if reach else 0:.1f} ps")
             for branch in sorted((b for b in branches if b["clock"] == clock), key=lambda b: -b["mean"])[:5]:
                 log(f"{clock}: branch {branch['name']} at {branch['mean']:.1f} ps before padding")
-            pads = int((targets[clock] - max(local)) / pad_delay)
+            pads = pad_count(targets[clock] - max(local))
             if pads > 0 and tree["tree_root"] is not None:
                 root_input = clock_input(tree["tree_root"])
                 add_pads(root_input, pads, f"{clock}_pad", tree["tree_root"].getLocation())
