@@ -241,6 +241,18 @@ one corner a session, with extracted parasitics.
      - 0 (sign-off deck, 378 sampled windows)
      - 12,435 (sign-off)
      - `route-6 <route-6.rst>`__
+   * - route-7
+     - RTL 89421a2 (CONTROL request at the realignment edge kept), route-6's flow;
+       built from an empty folder at 1634e0c
+     - lane trim, stopped in the GDS stage; layout targets on the ECO database failed on
+       core_clk insertion, 350.7 ps at SS against 350 (no pad ahead of the tree)
+     - +21.6 (ECO stage report)
+     - 0.0
+     - +3.0 (ECO stage report)
+     - 0
+     - 0 (detailed route)
+     - n/a
+     - `route-7 <route-7.rst>`__
 
 The layout picture in runs/images/placed.png is generated: flow/place_report.tcl writes it
 for every placement, and it is scaled down for the README with

@@ -103,7 +103,10 @@ earlier layouts (runs/route-4.rst, runs/route-3.rst, runs/route-2.rst).
   the sign-off, one corner a session, reads +1.43 ps at FF.
 - **CONTROL request mend not laid out.** The RTL of 89421a2 takes a request written at
   the realignment edge into the realignment, so every request written while the bits
-  realign is kept. route-6's layout and sign-off are of the RTL before that commit.
+  realign is kept. route-6's layout and sign-off are of the RTL before that commit. Its
+  first layout, run route-7, missed core_clk insertion (350.7 ps at SS against 350) and
+  was stopped after the ECO stage (runs/route-7.rst). The tree stage now counts the pads
+  ahead of the tree to the nearest pad (0a8f616).
 - **Reset assertion through one flop.** An edge-asserted synchronizer's second stage
   samples the first stage's asynchronous change, so a metastable second stage has one
   clock cycle less the reset tree's delay to settle before the registers take it.
