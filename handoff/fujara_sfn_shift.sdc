@@ -51,9 +51,9 @@ if {[info exists ::sdc_corner]} {
   set corner SS
 }
 set clock_arrival [dict get {
-  SS {core_clk {273.4 322.1} mi_clk {158.8 186.5} pclk {169.1 197.3}}
-  TT {core_clk {219.2 259.0} mi_clk {124.7 146.0} pclk {133.4 154.5}}
-  FF {core_clk {193.7 225.6} mi_clk {107.7 123.7} pclk {114.8 132.2}}
+  SS {core_clk {268.7 317.1} mi_clk {163.9 193.2} pclk {172.1 200.3}}
+  TT {core_clk {215.8 252.8} mi_clk {128.9 150.5} pclk {135.1 157.5}}
+  FF {core_clk {188.0 221.8} mi_clk {111.1 127.6} pclk {117.1 134.1}}
 } $corner]
 lassign [dict get $clock_arrival core_clk] core_early core_late
 lassign [dict get $clock_arrival mi_clk] mi_early mi_late
