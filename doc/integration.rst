@@ -10,7 +10,7 @@ signal over it. The ports and their behavior are in `Interface <interface.html>`
 and the budgets behind the figures below in the `Specification
 <specification.html#budgets>`__.
 
-Measured figures come from run route-6 (runs/route-6.rst) and from the whole sign-off
+Measured figures come from run route-8 (runs/route-8.rst) and from the whole sign-off
 run on its layout, unless a figure names another run. The hand-off views in ``handoff/``
 are that run's.
 
@@ -147,11 +147,11 @@ its Liberty. The block's constraints take 3% of each period as setup uncertainty
 8 ps for hold, and the PLL's jitter must fit inside that share of core_clk's budget.
 All three input clocks run at 10 ns in shift mode.
 
-The table gives the clock arrivals of route-6's final layout (nominal delays, one corner
+The table gives the clock arrivals of route-8's final layout (nominal delays, one corner
 a session), each from the clock's own pin: core_clk's from ``make layout-targets``, and
 the register arrivals, early and late, that the hand-off SDC writes out for each clock
 (``make views``). The port budgets count from the registers' arrival, and the
-specification limits core_clk's insertion to 350 ps and its skew to 80 ps, and route-6
+specification limits core_clk's insertion to 350 ps and its skew to 80 ps, and route-8
 meets both at every corner. The skew's early end is the lane cluster, whose only outputs
 are the lanes, timed against fwd_clk.
 
@@ -164,29 +164,29 @@ are the lanes, timed against fwd_clk.
      - TT
      - FF
    * - core_clk, latest arrival, the insertion
-     - 339.2
-     - 275.3
-     - 243.7
-   * - core_clk skew over flops and macro clock pins
-     - 74.5
-     - 55.5
-     - 48.2
-   * - core_clk, register arrivals in the hand-off SDC (early, late)
-     - 273.4, 322.1
-     - 219.2, 259.0
-     - 193.7, 225.6
-   * - fwd_clk at its pin, after the falling core_clk edge
-     - 384.9
-     - 301.9
+     - 327.2
      - 261.3
+     - 230.9
+   * - core_clk skew over flops and macro clock pins
+     - 69.9
+     - 47.8
+     - 37.4
+   * - core_clk, register arrivals in the hand-off SDC (early, late)
+     - 268.7, 317.1
+     - 215.8, 252.8
+     - 188.0, 221.8
+   * - fwd_clk at its pin, after the falling core_clk edge
+     - 375.8
+     - 294.7
+     - 255.3
    * - mi_clk, register arrivals in the hand-off SDC (early, late)
-     - 158.8, 186.5
-     - 124.7, 146.0
-     - 107.7, 123.7
+     - 163.9, 193.2
+     - 128.9, 150.5
+     - 111.1, 127.6
    * - pclk, register arrivals in the hand-off SDC (early, late)
-     - 169.1, 197.3
-     - 133.4, 154.5
-     - 114.8, 132.2
+     - 172.1, 200.3
+     - 135.1, 157.5
+     - 117.1, 134.1
 
 Define fwd_clk at the top as a generated clock on the block's fwd_clk pin, with
 core_clk's pin as its master, divided by two on the falling edges (``-edges {2 4 6}``).
@@ -218,10 +218,10 @@ Lanes beyond the pins
 
 At the block's pins each lane's data edge leads the fwd_clk edge by 500 ps, within
 60 ps either way at SS and FF, and the lanes lie within 40 ps of each other. In
-route-6 the data reaches the pins 35.0 ps (SS) and 12.4 ps (FF) ahead of that point,
-and the lanes lie within 2.7 ps of each other (handoff/lane_skew.txt; route-2: 46.8 and
+route-8 the data reaches the pins 33.8 ps (SS) and 12.9 ps (FF) ahead of that point,
+and the lanes lie within 2.4 ps of each other (handoff/lane_skew.txt; route-2: 46.8 and
 24.3 ps). With the derates and the uncertainties of the block's constraints, the lanes
-keep +2.64 ps of output setup at FF and +2.99 ps of output hold at SS
+keep +3.29 ps of output setup at FF and +4.29 ps of output hold at SS
 (reports/6_lane_trim.txt of the build and the sign-off run alike). The hand-off models
 give the lanes' skew to fwd_clk within 0.56 ps of the lane report at SS (without the
 board driver, as the models are written). ``make lane-report`` gives these figures for the
@@ -250,7 +250,7 @@ sample is interpolated for the residual T(m) - target, so at the lane flops the
 waveform's sample 0 lies 19 cycles after the target on the time base. The bench
 measures 19 cycles in every run, and in every case of runs/latency.rst: each channel at
 every FFT size, guard fraction and the offsets 0x80000000, 0 and 0x7FFFFFFF, on the RTL
-and on route-6's final netlist.
+and on route-8's final netlist.
 
 The block's part of the emission delay is therefore fixed at about 21.5 ns. OFFSET_c
 moves the emission in steps of 2^-32 s (about 0.23 ns), and a site sets it to the wanted
@@ -367,8 +367,8 @@ Keep at least 20 ps of hold slack at every corner on each path that crosses the
 block's boundary. It covers the difference between the top's extraction of the boundary
 nets and the block's own. Inside the block the flow repairs hold to 5 ps over its
 constraints, 30 ps more at the memory inputs, and little is left beyond that:
-route-6's sign-off found +1.43 ps of hold at FF (u_emission's product into a queue entry)
-and +2.99 ps of lane output hold at SS. The block keeps no margin beyond that, so a flat run
+route-8's sign-off found +3.06 ps of hold at FF (u_delay's tap into the Farrow)
+and +4.29 ps of lane output hold at SS. The block keeps no margin beyond that, so a flat run
 that reads its inner paths a few ps worse shows hold misses inside it. A flat run that extracts the
 block's nets again may read its inner paths a few ps apart from that, so judge them with
 the block's own parasitics. The block's budgets give every input and output a minimum
@@ -379,8 +379,8 @@ arrival on.
 
 Route-2's flat run showed hold misses inside the block (-18.9 ps at FF at the memory
 inputs, -12.5 ps of lane output hold at SS) and the removal of core_rst_n; the whole
-sign-off runs of route-3, route-4, release-1.0, release-1.0.1, route-5 and route-6 passed
-all three (route-6: removal +8.8 ps at FF).
+sign-off runs of route-3, route-4, release-1.0, release-1.0.1, route-5, route-6 and route-8
+passed all three (route-8: removal +18.1 ps at FF).
 
 
 What the top must constrain

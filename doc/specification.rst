@@ -1322,10 +1322,10 @@ three launch flops and the divider are listed under [[timing.offset]] in the sig
 configuration as registers clocked apart for pin timing: the lanes are timed against
 fwd_clk at the pin and not against the mean arrival. The leaf aims 10 ps ahead of the
 common arrival on placement estimates (LANE_CLOCK_ADVANCE_PS). After detailed routing
-and extraction it arrives about 39 ps earlier than the tree stage's estimate, while the
-latest registers arrive a few ps later. On route-6's routed layout it sits 74.5 ps ahead
-of the latest registers at SS, within the skew limit of 80 ps, and fwd_clk reaches its
-pin at 384.9 ps at SS, within 420 ps. With an aim of 35 ps (route-5) it sat 100.7 ps
+and extraction it arrives 39 to 41 ps earlier than the tree stage's estimate (route-6
+and route-8), while the latest registers arrive a few ps later. On route-8's routed
+layout it sits 69.9 ps ahead of the latest registers at SS, within the skew limit of 80
+ps, and fwd_clk reaches its pin at 375.8 ps at SS, within 420 ps. With an aim of 35 ps (route-5) it sat 100.7 ps
 ahead and missed the limit.
 
 Lane window
@@ -1382,7 +1382,9 @@ and FF (sign-off: +1.14 ps, and +1.35 ps of shift hold at FF). On route-6, with 
 ahead instead of 35, the layout as routed already met every lane check (worst +0.78 ps,
 FF setup), and the stage chose only the delay buffer at R, for +2.64 ps of output setup
 at FF and +2.99 ps of output hold at SS (sign-off: the same, and +12.7 ps of shift hold
-at FF).
+at FF). On route-8 the layout as routed met every lane check too (worst +1.43 ps, FF
+setup), and the stage again chose only the delay buffer at R, for +3.29 ps of output
+setup at FF and +4.29 ps of output hold at SS (sign-off: the same, and +12.1 ps of shift hold at FF).
 
 What bounds the window was read from release 1.0's sign-off paths, timed with the
 derates as sign-off times them. The table gives the unshared delays from the cluster's

@@ -12,33 +12,35 @@ fakeram7_2048x39 macros.
 
 ![final layout](runs/images/final.png)
 
-*Final layout of run route-6 (die 536.5 x 346.7 um): 24 macros in two rows, the logic in
+*Final layout of run route-8 (die 536.5 x 346.7 um): 24 macros in two rows, the logic in
 the central strip, fill hidden. The picture is written by the finish stage and scaled
 down with ImageMagick. The clock tree is drawn in runs/images/tree.png.*
 
-**Status: release 1.0 is signed off. The RTL at commit 89421a2 keeps a CONTROL request
-written at the pclk edge at which the request bits realign after a reset. That RTL is
-not laid out yet. The layout described below, run route-6, is of the RTL before it
-(04232c1) and passes the whole sign-off (SIGNOFF PASS) and every own check that was
-run.** The RTL asserts every reset synchronizer output that the logic uses on a clock
-edge, so no reset reaches a register between edges, and only each ready port is gated at
-once, by its own interface's reset alone (commit 20971b7). The flow holds the outline
-frozen at commit 0ab7dd6 (core 532.224 x 342.360 um, die 536.544 x 346.680 um) instead
-of deriving it from the synthesized area, and the floorplan check compares the core and
-die with it. The tree stage aims the lane cluster's leaf 10 ps ahead of the common
-arrival (75992c4), which brings core_clk's skew to 74.5 ps at SS against 80. route-6's
-layout is the one that the flow of 75992c4 gives (every stage key equal), its views are
-committed in 04232c1, and the whole sign-off run with `--record` from a clone of 04232c1
-wrote runs/signoff.csv (runs/route-6.rst). A second build from an empty folder at
-04232c1 gave the same GDS, netlist, parasitics and views. Release 1.0.1 (RTL of 0ab7dd6) had its first
-build (run release-1.0.1); its second build was not made, and its RTL is superseded by
-the reset mend. Every open item is listed below; signoff/pending has no row.
+**Status: release 1.0 is signed off. The current RTL and flow are laid out as run
+route-8, which passes the whole sign-off (SIGNOFF PASS, 29 groups) and every own check that was run.** The RTL keeps a CONTROL request written at the pclk edge at
+which the request bits realign after a reset (commit 89421a2), so every request written
+while the bits realign is kept, and the bench's resets run writes one at every edge from
+the release until STATUS[1] is set, after core_rst_n and after presetn (1634e0c). It
+asserts every reset synchronizer output that the logic uses on a clock edge, and only
+each ready port is gated at once, by its own interface's reset alone (20971b7). The flow
+holds the outline frozen at commit 0ab7dd6 (core 532.224 x 342.360 um, die 536.544 x
+346.680 um), and the floorplan check compares the core and die with it. The tree stage
+aims the lane cluster's leaf 10 ps ahead of the common arrival (75992c4) and counts the
+pads ahead of core_clk's tree to the nearest pad (0a8f616), which keeps core_clk's
+insertion at 327.2 ps at SS against 350. route-8 is the layout that the flow of 0a8f616
+gives, its views are committed in a07f73d, and the whole sign-off run with `--record`
+from a clone of a07f73d wrote runs/signoff.csv (runs/route-8.rst). route-7, the first
+layout of 89421a2, missed core_clk insertion with 350.7 ps at SS and was stopped
+(runs/route-7.rst). No second build of route-8 was made; route-6's second build from an
+empty folder gave the same GDS, netlist, parasitics and views. Every open item is listed
+below; signoff/pending has no row.
 
 ## Targets and results
 
-Each figure names its run. route-6 is the current layout described above; its timing
+Each figure names its run. route-8 is the current layout described above; its timing
 figures come from the whole sign-off run and its clock figures from `make
-layout-targets`. route-5 is the layout before the lane lead changed (runs/route-5.rst),
+layout-targets`. route-6 is the layout of the RTL before the request mend
+(runs/route-6.rst), route-5 the layout before the lane lead changed (runs/route-5.rst),
 release-1.0.1 the first build of release 1.0.1 (runs/release-1.0.1.rst) and release-1.0
 release 1.0 (runs/release-1.0.rst), given beside them. route-4, route-3 and route-2 are
 earlier layouts (runs/route-4.rst, runs/route-3.rst, runs/route-2.rst).
@@ -47,79 +49,84 @@ earlier layouts (runs/route-4.rst, runs/route-3.rst, runs/route-2.rst).
 |---|---|---|---|
 | throughput, all channels | at least 36.5 MS/s | 36.571 MS/s | bench workload |
 | throughput, slowest channel | at least 9.13 MS/s | 9.143 MS/s | bench workload |
-| emission latency | at most 19 cycles, equal at every offset and mode | 19 in every run, and in all 336 cases (every channel, FFT size, guard fraction and the three offsets) of the RTL sweep and of the route-6 netlist sweep | bench; runs/latency.rst |
-| bench runs | all pass, on RTL and on both netlists | 12 of 12 on the RTL; gatesim 24 of 24 (synthesized and final netlists) | route-6 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20) | route-6 sign-off |
-| coverage | 90% of lines and branches | 99.6% lines, 97.4% branches | route-6 sign-off |
-| equivalence and RTL match | proved | pass | route-6 sign-off |
+| emission latency | at most 19 cycles, equal at every offset and mode | 19 in every run, and in all 336 cases (every channel, FFT size, guard fraction and the three offsets) of the RTL sweep and of the route-8 netlist sweep | bench; runs/latency.rst |
+| bench runs | all pass, on RTL and on both netlists | 12 of 12 on the RTL; gatesim 24 of 24 (synthesized and final netlists) | route-8 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20) | route-8 sign-off |
+| coverage | 90% of lines and branches | 99.7% lines, 97.6% branches | route-8 sign-off |
+| equivalence and RTL match | proved | pass | route-8 sign-off |
 | resets between clock edges | mi_tready changes only at mi_clk edges but for its own reset; a record popped at an mi_rst_n assertion becomes a target | pass on the RTL and both netlists; both checks fail on the RTL before the mend (8ff6679) | bench run resets |
-| setup, every mode and corner | no negative slack | route-6: met, +22.4 ps on core paths at SS, lane outputs +17.9 ps SS, +7.4 TT, +2.64 FF (route-5: +30.6; lanes +10.1, +4.3, +1.35) | route-6 sign-off |
-| hold and removal | no negative slack | route-6: met, hold +1.43 ps at FF, lane output hold +2.99 ps at SS and +12.7 ps at FF in the shift mode, removal +8.8 ps at FF (route-5: +2.0, +1.14, +1.35, +8.8; route-2: -18.9, -12.5 and -8.0 ps) | route-6 sign-off |
-| port skew, core_clk port registers | at most 50 ps | route-6: 32.0 ps SS, 22.4 TT, 23.0 FF, earliest u_delay.input_data[3] at SS (release-1.0.1: 37.9 ps SS) | route-6 sign-off |
-| clock slew, signal slew | at most 60 ps clock (TT), 320 ps | route-6: 35.2 ps, 285.5 ps (route-5: 35.0 ps, 294.5 ps) | route-6 sign-off |
-| core_clk skew, flops and macro clock pins | at most 80 ps | route-6: 74.5 ps SS, 55.5 TT, 48.2 FF; the lane cluster is the early end (route-5: 100.7, 75.6, 62.2, missed at SS; release-1.0.1: 79.5, 57.2, 43.0) | layout targets |
-| core_clk insertion | at most 350 ps | route-6: 339.2 ps SS, 275.3 TT, 243.7 FF (route-5: 338.6, 274.6, 243.0) | layout targets |
-| fwd_clk arrival at its pin | at most 420 ps | route-6: 384.9 ps SS, 301.9 TT, 261.3 FF (route-5: 372.9 SS) | layout targets |
-| lane skew to fwd_clk at the pins | within +-60 ps at SS and FF | route-6: -35.0 ps SS, -12.4 ps FF (route-5: -34.3, -12.9) | layout targets, lane report |
-| lane to lane | at most 40 ps | route-6: 2.7 ps SS, 1.2 ps FF | layout targets |
-| hold buffers | a small fraction of route-2's 22,731 | route-6: 629 after the tree and 86 at global route; the ECO stage added 301 cells (release-1.0.1: 953 hold buffers in all) | runs/route-6.rst |
-| SLVT share | at most 35% of cells | route-6: 2.6% (2,268 of 88,788) | layout targets |
-| utilization | 52% | route-6: 51.7% | layout targets |
+| CONTROL request while the request bits realign | kept at every edge, after core_rst_n and after presetn | pass on the RTL (edges 1 to 18 after core_rst_n, 4 to 18 after presetn) and in gatesim on both netlists; fails at edge 6 after both resets on the RTL before the mend (d7d49f9, 6 errors) | bench run resets |
+| setup, every mode and corner | no negative slack | route-8: met, +30.1 ps on core paths at SS, lane outputs +17.0 ps SS, +7.6 TT, +3.29 FF (route-6: +22.4; lanes +17.9, +7.4, +2.64) | route-8 sign-off |
+| hold and removal | no negative slack | route-8: met, hold +3.06 ps at FF, lane output hold +4.29 ps at SS and +12.1 ps at FF in the shift mode, removal +18.1 ps at FF (route-6: +1.43, +2.99, +12.7, +8.8; route-2: -18.9, -12.5 and -8.0 ps) | route-8 sign-off |
+| port skew, core_clk port registers | at most 50 ps | route-8: 25.5 ps SS, 13.3 TT, 10.8 FF, earliest u_delay.input_data[3] at SS (route-6: 32.0 ps SS) | route-8 sign-off |
+| clock slew, signal slew | at most 60 ps clock (TT), 320 ps | route-8: 34.1 ps, 282.5 ps (route-6: 35.2 ps, 285.5 ps) | route-8 sign-off |
+| core_clk skew, flops and macro clock pins | at most 80 ps | route-8: 69.9 ps SS, 47.8 TT, 37.4 FF; the lane cluster is the early end (route-6: 74.5, 55.5, 48.2; route-5: 100.7, 75.6, 62.2, missed at SS) | layout targets |
+| core_clk insertion | at most 350 ps | route-8: 327.2 ps SS, 261.3 TT, 230.9 FF (route-7: 350.7 SS, missed; route-6: 339.2, 275.3, 243.7) | layout targets |
+| fwd_clk arrival at its pin | at most 420 ps | route-8: 375.8 ps SS, 294.7 TT, 255.3 FF (route-6: 384.9 SS) | layout targets |
+| lane skew to fwd_clk at the pins | within +-60 ps at SS and FF | route-8: -33.8 ps SS, -12.9 ps FF (route-6: -35.0, -12.4) | layout targets, lane report |
+| lane to lane | at most 40 ps | route-8: 2.4 ps SS, 1.0 ps FF | layout targets |
+| hold buffers | a small fraction of route-2's 22,731 | route-8: 665 after the tree and 75 at global route; the ECO stage added 179 cells, 176 of them hold buffers (route-6: 629, 86 and 301 cells) | runs/route-8.rst |
+| SLVT share | at most 35% of cells | route-8: 2.4% (2,184 of 89,946) | layout targets |
+| utilization | 52% | route-8: 51.9% | layout targets |
 | outline | frozen: core 532.224 x 342.360 um, die 536.544 x 346.680 um | equal to the database unit; fails on a copy one site narrower and on a changed setting | floorplan check, `make floorplan-fault` |
 | aspect | 1.6:1 | 1.555:1 core, 1.548:1 die (deviation, see the specification) | floorplan |
-| placed cells | about 50,000 (requirements' estimate); about 94,000 (corrected plan, the specification's Floorplan, Size) | route-6: 88,788 without fill and taps, from 83,431 synthesized; route-2: 110,957 | route-6, route-2 |
+| placed cells | about 50,000 (requirements' estimate); about 94,000 (corrected plan, the specification's Floorplan, Size) | route-8: 89,946 without fill and taps, from 83,835 synthesized; route-2: 110,957 | route-8, route-2 |
 | global route overflow | none | 0 | every routed run |
-| detailed route | no violation, in reasonable time | route-6: 0 violations, 1,654 s and 19.6 GB on 8 threads; the ECO stage routed its 600 changed nets and kept 89,545, 0 violations (1,366 s, 23.4 GB) | route-6 |
-| DRC | no violation of a judged rule | 0 in the 378 windows sampled (258 rules) | route-6 sign-off |
-| LVS | pins on their nets | pass (pins traced, 0 opens and shorts; the kit has no LVS deck) | route-6 sign-off |
-| static IR drop | at most 3% per rail | route-6: VDD 1.21% (8.4 mV), VSS 1.85% (12.9 mV), worst beside core_clk_chain_1 and core_clk_feed_1, cells of the north-west clock chain (route-5: 1.20%, 1.84%) | route-6 sign-off |
-| power | reported | route-6: 96.34 mW at TT over the workload (clock power 17.2 mW) (route-5: 96.31 mW) | route-6 sign-off |
-| scan flush | every chain | route-6 final netlist: 8 chains, 11,998 flops, pass | `make scan-flush` |
-| four-state after reset | no unknown control output, scan_out included | pass on the RTL and on route-6's final netlist, judged from 20 ns | `make four-state`, `make four-state-netlist` |
-| lane skew report | each lane within +-60 ps at SS and FF, lane to lane at most 40 ps | route-6: PASS, -35.0 ps SS, -12.4 ps FF, 2.7 and 1.2 ps lane to lane (handoff/lane_skew.txt); fails on a lane moved out of its window and on missing parasitics (`make lane-fault`, route-6: +82.3 ps SS, exit 1; exit 2) | `make lane-report`, `make lane-fault` |
-| hand-off models against the lane report | within 3 ps, against the report's figures without the board driver, as the models are written | route-6: PASS, 0.56 ps at SS, 0.12 ps at FF (route-5: 3.96 ps at SS, failed); `make model-fault` passes: the unchanged models pass, a lane arc 5 ps late (5.56 ps) and a report without the models' condition fail | `make views` (scripts/check_lane_model.py), `make model-fault` |
-| floorplan and scan rules | pass | route-6: pass (placed database) | `make check_floorplan` |
-| sign-off | SIGNOFF PASS | route-6, from 04232c1 with its views committed: whole run with `--record`, SIGNOFF PASS, 29 groups passed, rebuilt 6 of 6, record written (5,923 s, 20.8 GB). release-1.0: SIGNOFF PASS with the release bars and its own views (a6f51e4) | runs/route-6.signoff.txt |
+| detailed route | no violation, in reasonable time | route-8: 0 violations, 2,607 s and 19.5 GB on 8 threads; the ECO stage routed its 358 changed nets and kept 90,944, 0 violations (2,289 s, 23.1 GB) | route-8 |
+| DRC | no violation of a judged rule | 0 in the 378 windows sampled (258 rules) | route-8 sign-off |
+| LVS | pins on their nets | pass (pins traced, 0 opens and shorts; the kit has no LVS deck) | route-8 sign-off |
+| static IR drop | at most 3% per rail | route-8: VDD 1.12% (7.8 mV), VSS 1.51% (10.6 mV), worst at core_clk_chain_1, a cell of the north-west clock chain (route-6: 1.21%, 1.85%) | route-8 sign-off |
+| power | reported | route-8: 95.28 mW at TT over the workload (clock power 16.2 mW) (route-6: 96.34 mW) | route-8 sign-off |
+| scan flush | every chain | route-8 final netlist: 8 chains, 11,998 flops, pass | `make scan-flush` |
+| four-state after reset | no unknown control output, scan_out included | pass on the RTL and on route-8's final netlist, judged from 20 ns | `make four-state`, `make four-state-netlist` |
+| lane skew report | each lane within +-60 ps at SS and FF, lane to lane at most 40 ps | route-8: PASS, -33.8 ps SS, -12.9 ps FF, 2.4 and 1.0 ps lane to lane (handoff/lane_skew.txt); fails on a lane moved out of its window and on missing parasitics (`make lane-fault`, route-8: +83.7 ps SS, exit 1; exit 2) | `make lane-report`, `make lane-fault` |
+| hand-off models against the lane report | within 3 ps, against the report's figures without the board driver, as the models are written | route-8: PASS, 0.56 ps at SS, 0.12 ps at FF (route-5: 3.96 ps at SS, failed); `make model-fault` passes: the unchanged models pass, a lane arc 5 ps late and a report without the models' condition fail | `make views` (scripts/check_lane_model.py), `make model-fault` |
+| floorplan and scan rules | pass | route-8: pass (placed database) | `make check_floorplan` |
+| sign-off | SIGNOFF PASS | route-8, from a07f73d with its views committed: whole run with `--record`, SIGNOFF PASS, 29 groups passed, rebuilt 6 of 6, record written (6,805 s, 19.9 GB). release-1.0: SIGNOFF PASS with the release bars and its own views (a6f51e4) | runs/route-8.signoff.txt |
 
 ## Open items
 
 - **Lane cluster's leaf against the tree stage's estimate.** After detailed routing and
-  extraction the leaf arrives about 39 ps earlier than the tree stage's estimate on
-  placement (route-5 and route-6 alike). The aim of 10 ps absorbs it and leaves 5.5 ps of
-  the skew limit at SS (74.5 ps against 80); the estimate's error itself is not removed
-  (runs/route-6.rst).
+  extraction the leaf arrives 39 to 41 ps earlier than the tree stage's estimate on
+  placement (route-5, route-6 and route-8). The aim of 10 ps absorbs it, with 10.1 ps of
+  the skew limit left at SS in route-8 (69.9 ps against 80); the estimate's error itself
+  is not removed.
+- **Tree estimate against the routed tree.** The tree stage balances on placement
+  estimates. In route-7 the latest sink came out 28 ps later than the estimate of its
+  gate-level cell, and insertion missed its limit, while route-6 and route-8 stayed 11
+  and 23 ps inside it. The pad ahead of the tree (0a8f616) mends route-7's case; how far
+  the estimate may be off elsewhere in the tree was not measured.
 - **Hand-off models on RVT lane cells.** With fwd_clk's inverter and output buffer at
   RVT (route-5) the model writer's delays on fwd_clk's path ran 3.5 ps later than the
   lanes' against the lane report, and the models' check failed with 3.96 ps. route-6's
-  trim kept those cells at low VT and the check passes with 0.56 ps. Why the writer times
-  the RVT cells there differently was not found, and the trim does not avoid them.
-- **Lane window.** The lanes keep +2.64 ps of output setup at FF and +2.99 ps of output
-  hold at SS in route-6's sign-off, and +12.7 ps of hold at FF in the shift mode, where
-  the lanes are plain core_clk outputs. The specification's lane window section gives what
-  bounds it. The trim's shift figure at FF was 3.7 ps higher than sign-off's, because the
-  two pick another register as the mean arrival there.
+  and route-8's trims kept those cells at low VT and the check passes with 0.56 ps; route-7's
+  trim had chosen the inverter at RVT, and its views were not written. Why the writer
+  times the RVT cells there differently was not found, and the trim does not avoid them.
+- **Lane window.** The lanes keep +3.29 ps of output setup at FF and +4.29 ps of output
+  hold at SS in route-8's sign-off, and +12.1 ps of hold at FF in the shift mode, where
+  the lanes are plain core_clk outputs. The trim read that shift hold at +8.04 ps, 4.1 ps
+  below sign-off, because the two pick another register as the mean arrival there. The specification's lane window section gives what
+  bounds it.
 - **Flow report against sign-off on hold.** The ECO stage's report, with both corners in
-  one session, ended at -3.3 ps of hold in route-6 (route-5: -3.2 ps on three endpoints);
-  the sign-off, one corner a session, reads +1.43 ps at FF.
-- **CONTROL request mend not laid out.** The RTL of 89421a2 takes a request written at
-  the realignment edge into the realignment, so every request written while the bits
-  realign is kept. route-6's layout and sign-off are of the RTL before that commit. Its
-  first layout, run route-7, missed core_clk insertion (350.7 ps at SS against 350) and
-  was stopped after the ECO stage (runs/route-7.rst). The tree stage now counts the pads
-  ahead of the tree to the nearest pad (0a8f616).
+  one session, ended at +3.1 ps of hold in route-8 (route-6: -3.3 ps); the sign-off, one
+  corner a session, reads route-8: met, hold +3.06 ps at FF, lane output hold +4.29 ps at SS and +12.1 ps at FF in the shift mode, removal +18.1 ps at FF (route-6: +1.43, +2.99, +12.7, +8.8; route-2: -18.9, -12.5 and -8.0 ps)FF at FF.
+- **Only the load request is swept.** The bench writes the load request at every edge
+  while the request bits realign; the delay and guard injection requests share the
+  mended path but are not written there. Late-resolving synchronizers are not simulated,
+  so the realignment edge is always the sixth.
 - **Reset assertion through one flop.** An edge-asserted synchronizer's second stage
   samples the first stage's asynchronous change, so a metastable second stage has one
   clock cycle less the reset tree's delay to settle before the registers take it.
 - **The FIFO's read valid is judged at the ports.** The bench reads no internal signal,
-  so the new check of an mi_rst_n assertion at a record pop judges record_valid by whether
+  so the check of an mi_rst_n assertion at a record pop judges record_valid by whether
   the record popped in that cycle joins the queue.
 - **Release 1.0.1's second build** was not made; the RTL it would rebuild is superseded.
+- **route-8's second build** was not made. route-6's was, and matched.
 - **ECO stage.** It routes only the nets that its repair changed, but the router's first
   pass still visits the whole block, and its memory is that of a full detailed route
-  (route-6: 1,366 s and 23.4 GB on 8 threads).
-- **IR drop share.** In route-6's sign-off VDD drops 1.21% (8.4 mV) and VSS 1.85% (12.9 mV) from
-  the M9 pins, worst beside the north-west clock chain at (102.8, 339.4) um. The limit of
-  3% is met; the 1% that the specification designs the block for is not.
+  (route-8: 2,289 s and 23.1 GB on 8 threads).
+- **IR drop share.** route-8: VDD 1.12% (7.8 mV), VSS 1.51% (10.6 mV), worst at core_clk_chain_1, a cell of the north-west clock chain (route-6: 1.21%, 1.85%)ITEM The limit of 3% is met; the 1% that the specification
+  designs the block for is not.
 - **DRC sampling.** The sign-off command runs the deck on a fifth of the die's windows
   in each run; other windows are drawn with `--seed`.
 - **Model and RTL differ in untested corner cases** (documented in the specification's
@@ -140,8 +147,8 @@ earlier layouts (runs/route-4.rst, runs/route-3.rst, runs/route-2.rst).
   an empty folder gave every stage result and view equal byte for byte from the scan
   stage on, the GDS and the models included, but its 3_place.odb had one cell mirrored
   (runs/route-6.rst). The cause in the placer was not looked for.
-- **Not run for route-6:** `make model` (Murphi), `make signoff` as one command (its
-  parts were run one by one, runs/route-6.rst), dynamic IR drop and flat timing with a
+- **Not run for route-8:** `make model` (Murphi), `make signoff` as one command (its
+  parts were run one by one, runs/route-8.rst), dynamic IR drop and flat timing with a
   top level.
 
 ## Layout of the repository
