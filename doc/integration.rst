@@ -336,23 +336,26 @@ carries state and must not be used outside shift mode.
 Power
 =====
 
-VDD and VSS are the block's M9 straps, which serve as its power pins. In route-6, as
-in route-2, there are 26 VDD and 27 VSS straps, 1.6 um wide and 10 um apart in turn, across the whole core
-height (y 2.151 to 344.529 um). Connect every one of them to the top's grid on M9.
+VDD and VSS are the block's M9 straps, which serve as its power pins. In route-8, as in
+route-2, there are 26 VDD and 27 VSS straps, 1.6 um wide and 10 um apart in turn, across
+the whole core height (y 2.151 to 344.529 um). Connect every one of them to the top's
+grid on M9.
 
 The specification allows 3% of static IR drop on each rail from the bumps to any cell,
 and the block and the top share it because their drops add (`Specification
 <specification.html#power-grid>`__). The block is designed for at most 1% from its M9
 pins to its cells and macros, which leaves 2% to the top from the bumps to the block's
-M9 pins. Route-6's sign-off measures 1.21% (8.4 mV) on VDD and 1.85% (12.9 mV) on
-VSS, static with ideal supplies on the M9 pins, worst beside the north-west clock chain
-at (102.8, 339.4) um: the block takes more than its 1% share, and the top has 1.79% of
-the 3% left on VDD and 1.15% on VSS, not 2% (route-2: 1.006% and 0.874%).
+M9 pins. Route-8's sign-off measures 1.12% (7.8 mV) on VDD and 1.51% (10.6 mV) on VSS,
+static with ideal supplies on the M9 pins, worst at the north-west clock chain's cell
+core_clk_chain_1, at (102.8, 339.4) um on VDD and (102.8, 339.1) um on VSS: the block
+takes more than its 1% share, and the top has 1.88% of the 3% left on VDD and 1.49% on
+VSS, not 2% (route-2: 1.006% and 0.874%).
 
-Those figures are at the sign-off power of 96.3 mW at TT over the workload run. In
-route-2 (89.5 mW) 67.7 mW of it was the memory Liberty's clock-pin power at every edge. With the memories
-at 3 mW for an access every cycle, scaled by their measured access rate, the block
-draws about 21.9 mW. Both rest on the memory's abstract model and are estimates.
+Those figures are at the sign-off power of 95.3 mW at TT over the workload run. In
+route-2 (89.5 mW) 67.7 mW of it was the memory Liberty's clock-pin power at every edge.
+With the memories at 3 mW for an access every cycle, scaled by their measured access
+rate, the block draws about 21.9 mW. Both rest on the memory's abstract model and are
+estimates.
 
 
 Flat timing at the top
@@ -363,19 +366,19 @@ the block's own paths keep the margins of its sign-off as long as you use its co
 and derates (5% on cells and nets, 10% on the macros). Common path pessimism is then
 removed up to the core_clk pin.
 
-Keep at least 20 ps of hold slack at every corner on each path that crosses the
-block's boundary. It covers the difference between the top's extraction of the boundary
-nets and the block's own. Inside the block the flow repairs hold to 5 ps over its
-constraints, 30 ps more at the memory inputs, and little is left beyond that:
-route-8's sign-off found +3.06 ps of hold at FF (u_delay's tap into the Farrow)
-and +4.29 ps of lane output hold at SS. The block keeps no margin beyond that, so a flat run
-that reads its inner paths a few ps worse shows hold misses inside it. A flat run that extracts the
-block's nets again may read its inner paths a few ps apart from that, so judge them with
-the block's own parasitics. The block's budgets give every input and output a minimum
-delay of 0 from the clock arrival at its registers that the hand-off SDC writes out (the
-table above). An input must therefore not change at its pin before that arrival, and the
-flop that an output feeds must meet hold with data that can change at the pin from that
-arrival on.
+Keep at least 20 ps of hold slack at every corner on each path that crosses the block's
+boundary. It covers the difference between the top's extraction of the boundary nets
+and the block's own. Inside the block the flow repairs hold to 5 ps over its
+constraints, 30 ps more at the memory inputs, and little is left beyond that: route-8's
+sign-off found +3.06 ps of hold at FF (u_delay's tap into the Farrow) and +4.29 ps of
+lane output hold at SS. The block keeps no margin beyond that, so a flat run that reads
+its inner paths a few ps worse shows hold misses inside it. A flat run that extracts
+the block's nets again may read its inner paths a few ps apart from that, so judge them
+with the block's own parasitics. The block's budgets give every input and output a
+minimum delay of 0 from the clock arrival at its registers that the hand-off SDC writes
+out (the table above). An input must therefore not change at its pin before that
+arrival, and the flop that an output feeds must meet hold with data that can change at
+the pin from that arrival on.
 
 Route-2's flat run showed hold misses inside the block (-18.9 ps at FF at the memory
 inputs, -12.5 ps of lane output hold at SS) and the removal of core_rst_n; the whole

@@ -1325,8 +1325,8 @@ common arrival on placement estimates (LANE_CLOCK_ADVANCE_PS). After detailed ro
 and extraction it arrives 39 to 41 ps earlier than the tree stage's estimate (route-6
 and route-8), while the latest registers arrive a few ps later. On route-8's routed
 layout it sits 69.9 ps ahead of the latest registers at SS, within the skew limit of 80
-ps, and fwd_clk reaches its pin at 375.8 ps at SS, within 420 ps. With an aim of 35 ps (route-5) it sat 100.7 ps
-ahead and missed the limit.
+ps, and fwd_clk reaches its pin at 375.8 ps at SS, within 420 ps. With an aim of 35 ps
+(route-5) it sat 100.7 ps ahead and missed the limit.
 
 Lane window
 -----------
@@ -1384,7 +1384,8 @@ FF setup), and the stage chose only the delay buffer at R, for +2.64 ps of outpu
 at FF and +2.99 ps of output hold at SS (sign-off: the same, and +12.7 ps of shift hold
 at FF). On route-8 the layout as routed met every lane check too (worst +1.43 ps, FF
 setup), and the stage again chose only the delay buffer at R, for +3.29 ps of output
-setup at FF and +4.29 ps of output hold at SS (sign-off: the same, and +12.1 ps of shift hold at FF).
+setup at FF and +4.29 ps of output hold at SS (sign-off: the same, and +12.1 ps of shift
+hold at FF).
 
 What bounds the window was read from release 1.0's sign-off paths, timed with the
 derates as sign-off times them. The table gives the unshared delays from the cluster's

@@ -1,6 +1,6 @@
-============================================================
+==============================================================
 route-5: resets on clock edges, the frozen outline in the flow
-============================================================
+==============================================================
 
 route-5 is the first layout of the RTL with edge-asserted reset synchronizers (commit
 20971b7) and of the flow that holds the frozen outline. ``make finish`` built it from

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 route-8: the request mend with a pad ahead of the tree
-=====================================================
+======================================================
 
 route-8 is the layout of the RTL of 89421a2, which keeps a CONTROL request written at the
 pclk edge at which the request bits realign after a reset, with the flow of 0a8f616. That

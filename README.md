@@ -17,8 +17,9 @@ the central strip, fill hidden. The picture is written by the finish stage and s
 down with ImageMagick. The clock tree is drawn in runs/images/tree.png.*
 
 **Status: release 1.0 is signed off. The current RTL and flow are laid out as run
-route-8, which passes the whole sign-off (SIGNOFF PASS, 29 groups) and every own check that was run.** The RTL keeps a CONTROL request written at the pclk edge at
-which the request bits realign after a reset (commit 89421a2), so every request written
+route-8, which passes the whole sign-off (SIGNOFF PASS, 29 groups) and every own check
+that was run.** The RTL keeps a CONTROL request written at the pclk edge at which the
+request bits realign after a reset (commit 89421a2), so every request written
 while the bits realign is kept, and the bench's resets run writes one at every edge from
 the release until STATUS[1] is set, after core_rst_n and after presetn (1634e0c). It
 asserts every reset synchronizer output that the logic uses on a clock edge, and only
@@ -105,11 +106,11 @@ earlier layouts (runs/route-4.rst, runs/route-3.rst, runs/route-2.rst).
 - **Lane window.** The lanes keep +3.29 ps of output setup at FF and +4.29 ps of output
   hold at SS in route-8's sign-off, and +12.1 ps of hold at FF in the shift mode, where
   the lanes are plain core_clk outputs. The trim read that shift hold at +8.04 ps, 4.1 ps
-  below sign-off, because the two pick another register as the mean arrival there. The specification's lane window section gives what
-  bounds it.
+  below sign-off, because the two pick another register as the mean arrival there. The
+  specification's lane window section gives what bounds it.
 - **Flow report against sign-off on hold.** The ECO stage's report, with both corners in
   one session, ended at +3.1 ps of hold in route-8 (route-6: -3.3 ps); the sign-off, one
-  corner a session, reads route-8: met, hold +3.06 ps at FF, lane output hold +4.29 ps at SS and +12.1 ps at FF in the shift mode, removal +18.1 ps at FF (route-6: +1.43, +2.99, +12.7, +8.8; route-2: -18.9, -12.5 and -8.0 ps)FF at FF.
+  corner a session, reads +3.06 ps at FF.
 - **Only the load request is swept.** The bench writes the load request at every edge
   while the request bits realign; the delay and guard injection requests share the
   mended path but are not written there. Late-resolving synchronizers are not simulated,
@@ -125,8 +126,9 @@ earlier layouts (runs/route-4.rst, runs/route-3.rst, runs/route-2.rst).
 - **ECO stage.** It routes only the nets that its repair changed, but the router's first
   pass still visits the whole block, and its memory is that of a full detailed route
   (route-8: 2,289 s and 23.1 GB on 8 threads).
-- **IR drop share.** route-8: VDD 1.12% (7.8 mV), VSS 1.51% (10.6 mV), worst at core_clk_chain_1, a cell of the north-west clock chain (route-6: 1.21%, 1.85%)ITEM The limit of 3% is met; the 1% that the specification
-  designs the block for is not.
+- **IR drop share.** In route-8's sign-off VDD drops 1.12% (7.8 mV) and VSS 1.51%
+  (10.6 mV), worst at core_clk_chain_1, a cell of the north-west clock chain. The limit
+  of 3% is met; the 1% that the specification designs the block for is not.
 - **DRC sampling.** The sign-off command runs the deck on a fifth of the die's windows
   in each run; other windows are drawn with `--seed`.
 - **Model and RTL differ in untested corner cases** (documented in the specification's
