@@ -354,7 +354,7 @@ VSS, not 2% (route-2: 1.006% and 0.874%).
 Those figures are at the sign-off power of 95.3 mW at TT over the workload run. In
 route-2 (89.5 mW) 67.7 mW of it was the memory Liberty's clock-pin power at every edge.
 With the memories at 3 mW for an access every cycle, scaled by their measured access
-rate, the block draws about 21.9 mW. Both rest on the memory's abstract model and are
+rate, route-2's block drew about 21.9 mW. Both rest on the memory's abstract model and are
 estimates.
 
 
