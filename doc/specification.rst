@@ -1688,7 +1688,12 @@ about 350 cycles a second, so the other modes are simulated on the RTL only.
      - Bounces, a glitch of 3 cycles, a missing edge, seconds loads, a load that
        overtakes a waiting target (mu = 65535 by the limit of 2^60), a relock, a PPS
        period that differs from CYCLES_PER_SECOND so that the measured increment is
-       switched in, and a target exactly equal to T(m) at a test cycle.
+       switched in, and a target exactly equal to T(m) at a test cycle. A relock at
+       CYCLES_PER_SECOND 774,699 and an edge 6,100 cycles later at 6,100 give a coast
+       in which each second begins on the carry out of the fraction's low word alone,
+       with the high word's sum over the two cycles all ones. Channels 2 and 1 match
+       targets at whole seconds 502 and 503 in the first cycle of each, which the
+       bench checks is one of their test cycles.
      - Settings with CYCLES_PER_SECOND - PPS_WINDOW below 128, which are not allowed.
    * - ifft
      - Samples presented while ready is low, a sample after the last symbol, an extra

@@ -4155,6 +4155,8 @@ module fujara_sfn_tb;
 
   task automatic run_pps();
     longint p0;
+    longint q;
+    longint wraps [2];
     longint m;
     logic [95:0] actual;
     watchdog_cycles = 300000;
@@ -4245,6 +4247,76 @@ module fujara_sfn_tb;
     check_status("running after the relock");
     if (relock_seen != 1) fail($sformatf("%0d relocks seen by the model, expected 1", relock_seen));
     check_counters("end of pps");
+
+    // Relock at CPS 774,699 and take the next edge at CPS 6,100. The 127 cycles at
+    // the first increment leave every later second of the coast to end on a carry out
+    // of the low word alone, while the high word's sum over the two cycles is all ones.
+    // The edges are placed so that the first two such seconds begin on test cycles of
+    // channels 2 and 1, whose targets are those seconds exactly.
+    note("pps: relock at CPS 774699, an edge at CPS 6100, and targets at the seconds that the low word's carry begins");
+    wait_rel(p0 + 182200);
+    for (int c = 0; c < 4; c++) disable_and_enable(c);
+    add_job(1, 2, 1024, 2, -1);
+    add_job(2, 2, 1024, 2, -1);
+    apb_write(A_CPS, 32'd774699);
+    request_load(500);
+    q = now_rel() + CONFIG_SETTLE + 100;
+    q += (33 - q % 80 + 80) % 80;
+    pps_pulse(q, 100);
+    pps_pulse(q + 500, 100);
+    pps_pulse(q + 1000, 100);
+    pps_pulse(q + 7100, 100);
+    wait_rel(q + 1300);
+    if (relock_seen != 2) fail($sformatf("%0d relocks seen by the model, expected 2", relock_seen));
+    configure_time(6100, 2);
+    wait_cycles(CONFIG_SETTLE);
+    send_target(2, 2, {32'd502, 64'd0}, actual);
+    if (actual != {32'd502, 64'd0}) fail("bench: target of channel 2 is not second 502 exactly");
+    send_target(1, 2, {32'd503, 64'd0}, actual);
+    if (actual != {32'd503, 64'd0}) fail("bench: target of channel 1 is not second 503 exactly");
+    wait_rel(q + 7300);
+    check_low_carry_wraps(wraps);
+    if (next_test(2, wraps[0]) != wraps[0] || next_test(1, wraps[1]) != wraps[1])
+      fail("bench: the seconds do not begin on test cycles of channels 2 and 1");
+    check_seconds("edge at CPS 6100");
+    check_status("time valid at CPS 6100");
+    wait_match(2, ch_matches[2], wraps[0] - abs_cycle + 400, "channel 2 at the second that the low word's carry begins");
+    if (ch_last_match[2] != wraps[0]) fail($sformatf("channel 2 matched at %0d, aimed at %0d", rel(ch_last_match[2]), rel(wraps[0])));
+    check_seconds("coast after a second ended by the low word's carry");
+    wait_match(1, ch_matches[1], wraps[1] - abs_cycle + 400, "channel 1 at the next such second");
+    if (ch_last_match[1] != wraps[1]) fail($sformatf("channel 1 matched at %0d, aimed at %0d", rel(ch_last_match[1]), rel(wraps[1])));
+    wait_cycles(2000);
+    check_seconds("coast after two such seconds");
+    check_counters("end of the coast");
+  endtask
+
+  // Find the first two seconds that begin after the last snap's increment switch, and
+  // check that each begins on the low word's carry through an all-ones high word.
+  task automatic check_low_carry_wraps(output longint found [2]);
+    logic [95:0] t;
+    logic [95:0] t_next;
+    logic [63:0] increment;
+    logic [32:0] low_sum;
+    longint m;
+    int seen;
+    seen = 0;
+    m = tb_snap + 128;
+    while (seen < 2 && m < tb_snap + 100000) begin
+      t = time_at(m);
+      t_next = time_at(m + 1);
+      if (t_next[95:64] != t[95:64]) begin
+        increment = increment_now(m + 1);
+        low_sum = {1'b0, t[31:0]} + {1'b0, increment[31:0]};
+        if (t[63:32] + increment[63:32] != 32'hFFFF_FFFF || !low_sum[32])
+          fail($sformatf("bench: the second that begins at cycle %0d after the snap does not begin on the low word's carry", m + 1 - tb_snap));
+        else note($sformatf("model: second begins at cycle %0d after the snap, high word 0x%08h, increment 0x%016h",
+                            m + 1 - tb_snap, t[63:32], increment));
+        found[seen] = m + 1;
+        seen++;
+      end
+      m++;
+    end
+    if (seen < 2) fail($sformatf("bench: %0d seconds begin within 100000 cycles of the snap, expected 2", seen));
   endtask
 
   // ---------------------------------------------------------------------------------
