@@ -145,6 +145,12 @@ earlier layouts (runs/route-4.rst, runs/route-3.rst, runs/route-2.rst).
   (no port shows it, because the next increment resets to the same value) and the
   parser status crossing's hold condition (visible only with mi_clk slower than half of
   pclk).
+- **Carry look-ahead.** The pps run reaches seconds that begin on the carry out of the
+  fraction's low word through an all-ones high word, and matches a target in the first
+  cycle of each. No run gives a high word that a wrong bitwise test could take for all
+  ones when it is not (one value for each sum of increments and low carry). This part
+  of the pps run was added after route-8 and has run on the RTL only, not on its
+  netlists.
 - **Placement repeats but for one cell's orientation.** A second build of route-6 from
   an empty folder gave every stage result and view equal byte for byte from the scan
   stage on, the GDS and the models included, but its 3_place.odb had one cell mirrored
